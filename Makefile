@@ -11,9 +11,10 @@ test:
 	bash tests/run_ci.sh
 
 lint:
+	python3 tests/kit/vt_models.py build/lint/vt_models.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell rtl/*.sv
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module pcs_tx \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  rtl/macro/*.sv $(foreach f,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v),-v $(f))
+	  rtl/macro/*.sv $(foreach f,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v),-v $(f)) -v build/lint/vt_models.v
 
 bench:
 	signoff run signoff/pcs_tx.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench

@@ -7,6 +7,7 @@
     "rtl/pcs_calendar.sv",
     "rtl/pcs_clock_gate.sv",
     "rtl/pcs_clock_switch.sv",
+    "rtl/pcs_clock_switch_gate.sv",
     "rtl/pcs_clock_test_mux.sv",
     "rtl/pcs_config_active.sv",
     "rtl/pcs_context.sv",

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
-FLOW_CORES ?= 4
-FLOW_ROUTE_CORES ?= 8
+FLOW_CORES ?= 8
+FLOW_ROUTE_CORES ?= 10
 
 flow_results = $(FLOW_WORK)/results/asap7/pcs_tx/base
 flow_hooks = synth_keep floorplan scan pdn top_tracks io connect

@@ -51,14 +51,14 @@ module pcs_clock_switch (
     .B (run_mode)
   );
 
-  pcs_clock_gate u_gate_sys (
+  pcs_clock_switch_gate u_gate_sys (
     .enable      (sys_enable),
     .test_enable (scan_mode),
     .clk         (clk_sys_root),
     .gated_clk   (sys_clk_gated)
   );
 
-  pcs_clock_gate u_gate_pma (
+  pcs_clock_switch_gate u_gate_pma (
     .enable      (pma_selected),
     .test_enable (1'b0),
     .clk         (clk_pma_root),
@@ -67,7 +67,8 @@ module pcs_clock_switch (
 
   // The clk_pma gate output passes through the AND half of the cell as well. A stopped clk_pma that
   // rests high keeps the gate's latch closed, and only this input can then drop it during reset.
-  AO21x2_ASAP7_75t_R u_or (
+  // An SLVT cell, as the root of clk_core, like the two gates ahead of it.
+  AO21x2_ASAP7_75t_SL u_or (
     .Y  (clk_core),
     .A1 (pma_clk_gated),
     .A2 (pma_selected),

@@ -26,7 +26,15 @@ module pcs_mode_ctrl (
   // already holds slot 0 of round 0 in the next cycle
   assign mismatch = clk_sel != pma_selected;
   assign stop_at_wrap = mismatch || state != RUN;
-  assign switch_pending = stop_at_wrap;
+
+  // STATUS[1] leaves for hclk from one register, so that its synchronizer never samples two sources
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_pending <= 1'b0;
+    end else begin
+      switch_pending <= stop_at_wrap;
+    end
+  end
 
   // core held at slot 0 of round 0
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,6 +13,9 @@ for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.jso
 done
 sources+=("$source_root"/rtl/macro/*.sv)
 sources+=("$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+# the kit has RVT models only: the RTL's SLVT cells get copies of them
+python3 tests/kit/vt_models.py "$work/vt_models.v" "$kit" "$source_root"/rtl/*.sv > /dev/null
+sources+=("$work/vt_models.v")
 
 if ! iverilog -g2012 -gsupported-assertions -s xcheck_tb -o "$work/xcheck.vvp" \
     tests/xcheck/xcheck_tb.sv "${sources[@]}" > "$work/compile.log" 2>&1; then
