@@ -88,7 +88,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pma] -to [get_clo
 set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_pma]
 set_false_path -hold -from [get_clocks clk_pma] -to [get_clocks clk_sys]
 
-# pma_selected changes only while clk_core is stopped, and every sign-off mode holds it by case analysis.
+# pma_selected changes only in a gap of clk_core, at least half a clk_pma period from any rising edge (the
+# clock switch simulation asserts this at every switch), and every sign-off mode holds it by case analysis.
 # Its half-cycle paths from the falling-edge synchronizer are left untimed here to match.
 set_false_path -through [get_pins u_clock_switch/u_pma_enable/Y]
 

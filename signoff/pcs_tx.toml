@@ -97,12 +97,6 @@ from = ["u_status.snapshot_data"]
 to = ["u_ahb_slave.snapshot_copy"]
 reason = "the held copy is taken into hclk after the synchronized snapshot acknowledge and is stable until the next request"
 
-[[crossing]]
-scheme = "other"
-from = ["u_config_active.clk_sel", "u_mode_ctrl.state"]
-to = ["u_ahb_slave.g_status_sync[*].u_sync.stage_first"]
-reason = "STATUS[1], clock switch pending, is formed from two clk_core registers ahead of its synchronizer; both change at most once in a mode switch and software polls the level, so a mixed sample lasts one read"
-
 # Stand-ins for the scan that the flow adds after synthesis: the scan flops and chains, and the gates on
 # scan_out. scan_en and scan_mode are low in both functional modes.
 [[inserted]]

@@ -68,6 +68,18 @@ else
   bad_input_missing "the interlock was not found in rtl/pcs_clock_switch.sv"
 fi
 
+# clock switch, clk_pma enable synchronized on the rising edge
+source=$work/clock_switch_rising
+mkdir -p "$source"
+cp -r rtl "$source/"
+perl -0pi -e "s/\\.FALLING(\\s+)\\(1'b1\\),(\\s+\\.RESET_VALUE\\s+\\(1'b0\\))/.FALLING\\1(1'b0),\\2/" "$source/rtl/pcs_clock_switch.sv"
+if ! cmp -s rtl/pcs_clock_switch.sv "$source/rtl/pcs_clock_switch.sv"; then
+  expect_failure clock_switch_select 'pma_selected changed 0\.[0-5]|clk_core rose 0\.[0-5][0-9]* ns after pma_selected' \
+    bash tests/clock_switch/clock_switch.sh "$work/clock_switch_select" "$source"
+else
+  bad_input_missing "the falling-edge clk_pma synchronizer was not found in rtl/pcs_clock_switch.sv"
+fi
+
 # SLVT share, cells swapped to just over the limit
 swapped=$work/slvt_swapped.odb
 SLVT_DB=$database SLVT_SWAPPED_DB=$swapped SLVT_TARGET_PCT=33 \

@@ -147,6 +147,37 @@ module clock_switch_tb;
 
   always @(posedge clk_core) core_rises++;
 
+  // pma_selected against clk_core
+  // The merged flow constraints leave paths through pma_selected untimed, on the grounds that it changes
+  // only in a gap of clk_core. Every change must come at least half a clk_pma period after the last rising
+  // edge of clk_core and before the next one.
+  realtime last_core_rise = 0.0;
+  realtime select_change = 0.0;
+  logic select_changed = 1'b0;
+  real select_gap = 100.0;
+
+  always @(posedge clk_core) begin
+    if (select_changed && measuring && rst_n) begin
+      select_gap = $realtime - select_change < select_gap ? $realtime - select_change : select_gap;
+      if ($realtime - select_change < PMA_HALF_NS - 0.001) begin
+        fail($sformatf("clk_core rose %0.3f ns after pma_selected changed", $realtime - select_change));
+      end
+    end
+    select_changed = 1'b0;
+    last_core_rise = $realtime;
+  end
+
+  always @(pma_selected) begin
+    if (measuring && rst_n) begin
+      select_gap = $realtime - last_core_rise < select_gap ? $realtime - last_core_rise : select_gap;
+      if ($realtime - last_core_rise < PMA_HALF_NS - 0.001) begin
+        fail($sformatf("pma_selected changed %0.3f ns after clk_core rose", $realtime - last_core_rise));
+      end
+    end
+    select_change = $realtime;
+    select_changed = 1'b1;
+  end
+
   task automatic source_fall(logic pma);
     if (pma) begin
       @(negedge clk_pma);
@@ -259,9 +290,11 @@ module clock_switch_tb;
 
     if (errors == 0) begin
       $display("clock_switch PASS: narrowest clk_core phase %0.3f ns over %0d switches", narrowest, switches);
+      $display("clock_switch PASS: pma_selected at least %0.3f ns from any clk_core rising edge", select_gap);
     end else begin
       $display("clock_switch FAIL: errors %0d, narrowest clk_core phase %0.3f ns over %0d switches", errors,
                narrowest, switches);
+      $display("clock_switch FAIL: pma_selected at least %0.3f ns from any clk_core rising edge", select_gap);
     end
     $finish;
   end
