@@ -435,14 +435,17 @@ Each clock root has a test multiplexer next to its port that selects
 scan_clk when scan_mode is high. The kit has no two-input multiplexer cell,
 so each is an INVx2 on scan_mode and an AO22x2, instantiated in the RTL so
 that synthesis keeps the clock path as drawn and the constraints can reach
-its pins by name. Its select is static, so scan_mode may change only while
+its pins by name. The AO22x2 is an SLVT cell, because it adds to the
+insertion delay of every tree behind it. Its select is static, so scan_mode may change only while
 the clocks are stopped, or the root can glitch.
 
 Glitch-free multiplexer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_core is made from the clk_sys and clk_pma roots by two ICG cells, one on
-each root, whose outputs meet in one AO21x2 cell::
+clk_core is made from the clk_sys and clk_pma roots by two ICGx2 cells, one
+on each root, whose outputs meet in one AO21x2 cell. All three are SLVT
+cells, which take about 40 ps off the clk_core insertion delay at the slow
+corner::
 
   clk_core = (clk_pma gate output AND pma_selected) OR clk_sys gate output
 
@@ -453,8 +456,8 @@ open when the select is low and the clk_pma side is closed, and the clk_pma
 side asks to open when the select is high and the clk_sys side is closed, so
 one gate closes before the other opens. pma_selected is the clk_pma enable
 ANDed with the inverse of scan_mode. It is the "clk_pma selected" state, which
-changes only while clk_core is stopped and is used in place of a separate
-mode bit. The select comes from the mode control and follows the active
+changes only in a gap of clk_core, at least half a clk_pma period from any
+rising edge, and is used in place of a separate mode bit. The select comes from the mode control and follows the active
 configuration.
 
 The clk_core reset sets the clk_sys enable and clears the clk_pma enable at

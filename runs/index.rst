@@ -77,6 +77,15 @@ standard-cell and macro area that the flow reports.
      - 0 (from r04)
      - 3,423 after pass 1
      - as r04
+   * - r07
+     - global route
+     - +48.1
+     - +94.0
+     - 0
+     - +9.8 (fast)
+     - 0
+     - not routed
+     - 8,694 standard cells
 
 Function checks
 ---------------

@@ -175,6 +175,88 @@ module pcs_tx_tb;
   always @(ahb_hrdata or ahb_hreadyout or ahb_hresp or ahb_irq)
     check_edge("ahb_", hclk_rise_ps, ahb_reset_ps);
 
+  // clock edges since the last datapath reset assertion, for the release chain
+  longint sys_edges[$];
+  longint pma_edges[$];
+  longint reset_assert_ps = 0;
+  longint sys_release_ps = 0;
+  longint pma_release_ps = 0;
+
+  always @(negedge rst_sys_n or negedge rst_pma_n) begin
+    reset_assert_ps = now_ps();
+    sys_edges.delete();
+    pma_edges.delete();
+  end
+
+  always @(posedge rst_sys_n)
+    sys_release_ps = now_ps();
+
+  always @(posedge rst_pma_n)
+    pma_release_ps = now_ps();
+
+  always @(posedge clk_sys)
+    if (sys_edges.size() < 4096)
+      sys_edges.push_back(now_ps());
+
+  always @(posedge clk_pma)
+    if (pma_edges.size() < 4096)
+      pma_edges.push_back(now_ps());
+
+  // time of the given edge after a release, 0 for a release before the last assertion and
+  // -1 for an edge still to come
+  function automatic longint edge_after(longint edges[$], longint release_ps, int count);
+    int seen;
+    if (release_ps < reset_assert_ps)
+      return 0;
+    seen = 0;
+    foreach (edges[i])
+      if (edges[i] > release_ps) begin
+        seen++;
+        if (seen == count)
+          return edges[i];
+      end
+    return -1;
+  endfunction
+
+  function automatic int edges_between(longint edges[$], longint after_ps, longint until_ps);
+    int count;
+    count = 0;
+    foreach (edges[i])
+      if (edges[i] > after_ps && edges[i] <= until_ps)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint later_edge(longint first_ps, longint second_ps);
+    if (first_ps < 0 || second_ps < 0)
+      return -1;
+    return first_ps > second_ps ? first_ps : second_ps;
+  endfunction
+
+  // After a datapath reset clk_core runs on clk_sys. Each domain's done flag rises at its
+  // first edge after the domain's release and passes two stages into clk_core, then the
+  // two-stage clk_core reset synchronizer, the two-stage clk_sys copy and the mac_ready
+  // port register follow, so mac_ready rises 8 clk_sys edges after the clk_sys release
+  // at the earliest and 7 after the clk_pma done flag.
+  function automatic void check_release_chain();
+    longint sys_out_ps;
+    longint pma_out_ps;
+    longint pma_done_ps;
+    int after_sys;
+    int after_pma;
+
+    sys_out_ps = later_edge(edge_after(sys_edges, sys_release_ps, 2), edge_after(sys_edges, pma_release_ps, 4));
+    pma_out_ps = later_edge(edge_after(pma_edges, pma_release_ps, 2), edge_after(pma_edges, sys_release_ps, 4));
+    pma_done_ps = pma_out_ps < 0 ? -1 : edge_after(pma_edges, pma_out_ps, 1);
+    if (sys_out_ps < 0 || pma_done_ps < 0)
+      fail("mac_ready rose before both datapath domains left reset");
+    after_sys = edges_between(sys_edges, sys_out_ps, sys_rise_ps);
+    after_pma = edges_between(sys_edges, pma_done_ps, sys_rise_ps);
+    if (after_sys < 8 || after_pma < 7)
+      fail($sformatf("mac_ready rose %0d clk_sys edges after the clk_sys release and %0d after the clk_pma done flag",
+                     after_sys, after_pma));
+  endfunction
+
   // mac side
   pcs_traffic source[CHANNELS];
   int credits[CHANNELS];
@@ -201,6 +283,7 @@ module pcs_tx_tb;
     if (!mac_ready && mac_ready_seen && rst_sys_n && rst_pma_n && now_ps() > pma_reset_ps + 20000 && now_ps() > sys_reset_ps + 20000)
       fail("mac_ready fell with no datapath reset");
     if (mac_ready && !mac_ready_seen) begin
+      check_release_chain();
       for (int c = 0; c < CHANNELS; c++)
         credits[c] = ENTRIES;
       ready_rise_ps = sys_rise_ps;
@@ -636,6 +719,34 @@ module pcs_tx_tb;
     expect_read(ADDR_STATUS, 32'h0, 32'h4);
   endtask
 
+  // A pulse of 0.5 ns between two clk_sys edges, so that no clk_core edge falls inside it
+  task automatic short_datapath_reset(bit system_side);
+    @(posedge clk_sys);
+    #0.25;
+    model.datapath_reset(now_ps());
+    if (system_side) begin
+      sys_reset_ps = now_ps();
+      rst_sys_n = 0;
+    end
+    else begin
+      pma_reset_ps = now_ps();
+      rst_pma_n = 0;
+    end
+    #0.001;
+    if (system_side && (mac_ready !== 1'b0 || mac_credit !== '0))
+      fail("mac_ready or mac_credit not cleared at once by a short rst_sys_n pulse");
+    if (!system_side && (fec_valid !== 1'b0 || fec_block !== '0 || fec_lane !== '0))
+      fail("fec_ outputs not cleared at once by a short rst_pma_n pulse");
+    #0.499;
+    if (system_side)
+      rst_sys_n = 1;
+    else
+      rst_pma_n = 1;
+    #3;
+    if (mac_ready !== 1'b0)
+      fail("mac_ready high just after a short datapath reset");
+  endtask
+
   task automatic datapath_release(bit system_side);
     #(0.61);
     if (system_side)
@@ -917,6 +1028,38 @@ module pcs_tx_tb;
     finish_checks();
   endtask
 
+  // A snapshot requested once the switch shows pending is taken while the FIFO drains,
+  // or with it empty once clk_core runs on clk_pma. The range that it starts then ends well
+  // after the fill has reached N = 2, so its highest fill is at least 2.
+  task automatic switch_to_line_fill(real delay_ns);
+    logic [31:0] value;
+    longint switched_ps;
+    int count;
+    int low;
+    int high;
+
+    count = 0;
+    do begin
+      ahb_read(ADDR_STATUS, value);
+      count++;
+      if (count > 1200)
+        fail($sformatf("STATUS stays %h, waiting for the clock switch", value));
+    end while (!value[1] && value[1:0] != 2'b01);
+    if (value[1])
+      switch_seen = 1;
+    #(delay_ns);
+    snapshot();
+    wait_switched(1);
+    switched_ps = now_ps();
+    while (now_ps() < switched_ps + 30000)
+      #1;
+    snapshot();
+    read_fill(low, high);
+    $display("FIFO fill %0d to %0d from a snapshot %0.1f ns after the switch showed pending", low, high, delay_ns);
+    if (high < 2)
+      fail($sformatf("FIFO fill %0d to %0d over the start of FUNC_LINE, which reaches N = 2", low, high));
+  endtask
+
   task automatic test_modeswitch();
     int fill_first;
     int fill_again;
@@ -933,7 +1076,7 @@ module pcs_tx_tb;
     ahb_write(ADDR_IRQ_STATUS, 32'h3F);
     load_standby(pair_config("line", 1));
     commit("line", 0);
-    wait_switched(1);
+    switch_to_line_fill(0.0);
     commit_wait();
     expect_read(ADDR_IRQ_STATUS, 32'h20, 32'h20);
     start_traffic(0);
@@ -963,7 +1106,7 @@ module pcs_tx_tb;
     idle_group();
     load_standby(pair_config("line again", 1));
     commit("line again", 0);
-    wait_switched(1);
+    switch_to_line_fill(4.0);
     commit_wait();
     start_traffic(0);
     start_traffic(1);
@@ -1078,6 +1221,16 @@ module pcs_tx_tb;
     mac_noise = 0;
     #30;
     traffic_after_reset("pair line after reset with clk_pma stopped");
+    wait_switched(1);
+    #600;
+
+    // a pulse too short for any clock still resets every domain
+    mac_noise = 1;
+    short_datapath_reset(system_side);
+    wait_ready(1000);
+    mac_noise = 0;
+    #30;
+    traffic_after_reset("pair line after a short reset");
     wait_switched(1);
     #600;
 
@@ -1354,6 +1507,47 @@ module pcs_tx_tb;
       #5;
     start_traffic(0, PROFILE_PACKETS, 24, 12);
     #300;
+
+    // The same on every channel, ten 40GBASE-R channels at a time, each at three slots
+    // 17 apart, so that every channel's own hold-off counter decides a deletion that must
+    // happen exactly when it ends.
+    for (int group = 0; group < 2; group++) begin
+      int base;
+      base = 6 * group;
+      idle_group();
+      config_next = config_next.copy($sformatf("hold-off group %0d", group));
+      for (int c = 0; c < CHANNELS; c++)
+        if (c >= base && c < base + 10)
+          config_next.set_channel(c, 1, TYPE_40G, 4 * (c - base));
+        else
+          config_next.set_channel(c, 0, TYPE_10G, 0);
+      for (int s = 0; s < SLOTS; s++)
+        config_next.set_slot(s, -1);
+      for (int i = 0; i < 10; i++)
+        for (int j = 0; j < 3; j++)
+          config_next.set_slot(i + 17 * j, base + i);
+      load_standby(config_next);
+      commit(config_next.name);
+      for (int i = 0; i < 10; i++)
+        start_traffic(base + i, PROFILE_DENSE);
+      #1500;
+
+      for (int i = 0; i < 10; i++)
+        stop_channel(base + i);
+      $display("idle runs with debt up to %0d on channel %0d", model.debt(base), base);
+      for (int i = 0; i < 10; i++) begin
+        source[base + i] = new(PROFILE_SCRIPT);
+        for (int run = 0; run < 3; run++) begin
+          source[base + i].add_packet(24);
+          source[base + i].add_idle_entries(8);
+        end
+        source[base + i].add_packet(24);
+      end
+      for (int i = 0; i < 10; i++)
+        while (source[base + i].words.size() >= 4)
+          #5;
+      #300;
+    end
     finish_checks();
   endtask
 
@@ -1748,6 +1942,21 @@ module pcs_tx_tb;
     config_b.set_channel(1, 1, TYPE_40G, 36);
     load_standby(config_b);
     commit("D");
+    #900;
+
+    // First lanes off a multiple of 4 put other lanes in each block position and move the
+    // channel's last lane. In F channel 0 ends next to channel 1, which keeps running, so
+    // its restart must clear no lane of channel 1.
+    config_b = config_b.copy("E");
+    config_b.set_channel(0, 1, TYPE_100G, 7);
+    config_b.set_channel(1, 1, TYPE_40G, 28);
+    load_standby(config_b);
+    commit("E");
+    #900;
+    config_b = config_b.copy("F");
+    config_b.set_channel(0, 1, TYPE_100G, 8);
+    load_standby(config_b);
+    commit("F");
     #900;
 
     finish_checks();
