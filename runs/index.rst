@@ -85,7 +85,7 @@ standard-cell and macro area that the flow reports.
      - +9.8 (fast)
      - 0
      - not routed
-     - 8,694 standard cells
+     - 8,842 standard cells (60%)
 
 Function checks
 ---------------
