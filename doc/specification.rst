@@ -436,8 +436,9 @@ scan_clk when scan_mode is high. The kit has no two-input multiplexer cell,
 so each is an INVx2 on scan_mode and an AO22x2, instantiated in the RTL so
 that synthesis keeps the clock path as drawn and the constraints can reach
 its pins by name. The AO22x2 is an SLVT cell, because it adds to the
-insertion delay of every tree behind it. Its select is static, so scan_mode may change only while
-the clocks are stopped, or the root can glitch.
+insertion delay of every tree behind it. Its select is static, so
+scan_mode may change only while the clocks are stopped, or the root can
+glitch.
 
 Glitch-free multiplexer
 ~~~~~~~~~~~~~~~~~~~~~~~

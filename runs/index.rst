@@ -102,3 +102,6 @@ Function checks
    * - f02
      - design, bench, mutants (default draw and seed 3)
      - default draw 29 of 30 and 20 of 20, seed 3 fails at 25 of 30
+   * - f03
+     - design, bench, coverage, mutants (default draw and seed 3)
+     - seed 3 29 of 30 and 20 of 20, default draw 28 of 30 and 20 of 20 (one new survivor with the switch gate of bd786d6), coverage 99.87% of lines and 99.40% of branches

@@ -97,6 +97,11 @@ from = ["u_status.snapshot_data"]
 to = ["u_ahb_slave.snapshot_copy"]
 reason = "the held copy is taken into hclk after the synchronized snapshot acknowledge and is stable until the next request"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode_ctrl.switch_pending"]
+reason = "STATUS[1], clock switch pending, is one clk_core register read through a two-stage hclk synchronizer"
+
 # Stand-ins for the scan that the flow adds after synthesis: the scan flops and chains, and the gates on
 # scan_out. scan_en and scan_mode are low in both functional modes.
 [[inserted]]

@@ -248,8 +248,10 @@ module pcs_tx_tb;
     sys_out_ps = later_edge(edge_after(sys_edges, sys_release_ps, 2), edge_after(sys_edges, pma_release_ps, 4));
     pma_out_ps = later_edge(edge_after(pma_edges, pma_release_ps, 2), edge_after(pma_edges, sys_release_ps, 4));
     pma_done_ps = pma_out_ps < 0 ? -1 : edge_after(pma_edges, pma_out_ps, 1);
-    if (sys_out_ps < 0 || pma_done_ps < 0)
+    if (sys_out_ps < 0 || pma_done_ps < 0) begin
       fail("mac_ready rose before both datapath domains left reset");
+      return;
+    end
     after_sys = edges_between(sys_edges, sys_out_ps, sys_rise_ps);
     after_pma = edges_between(sys_edges, pma_done_ps, sys_rise_ps);
     if (after_sys < 8 || after_pma < 7)
@@ -1225,6 +1227,7 @@ module pcs_tx_tb;
     #600;
 
     // a pulse too short for any clock still resets every domain
+    ahb_write(ADDR_IRQ_STATUS, 32'h3F);
     mac_noise = 1;
     short_datapath_reset(system_side);
     wait_ready(1000);
