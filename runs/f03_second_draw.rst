@@ -1,6 +1,6 @@
-====================================
+=====================================
 f03: tests for the second mutant draw
-====================================
+=====================================
 
 The second draw (``--seed 3``) of f02 left seven survivors and failed the
 mutants check. The testbench got new checks from the specification, with
