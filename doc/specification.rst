@@ -1152,27 +1152,36 @@ register writes. The self-checking top-level testbench has these runs.
        with seven all-idle entries ahead of a packet start
    * - modeswitch
      - group idle, FUNC_SYS to FUNC_LINE and back, the same fill after every
-       switch, later traffic matching the model (the clk_core pulse width is
-       measured by the clock-switch check, since the testbench does not reach
-       inside the block)
+       switch, a fill of at least 2 between a snapshot at the pending switch
+       and one after it, later traffic matching the model (the clk_core pulse
+       width is measured by the clock-switch check, since the testbench does
+       not reach inside the block)
    * - reset_sys, reset_pma, reset_ahb
      - each reset alone in mid-traffic (reset_pma also with clk_pma stopped,
-       reset_ahb also during a commit), credit restarting at eight per
-       channel, port outputs changing only on their own clock's edges, an
-       access in the first cycle that the interface allows after the reset
+       reset_ahb also during a commit), a 0.5 ns datapath reset pulse
+       between two clk_sys edges, credit restarting at eight per channel,
+       port outputs changing only on their own clock's edges, an access in
+       the first cycle that the interface allows after the reset
    * - markers
      - short marker period on 40G and 100G channels, BIP-8, back-to-back
        slots at the marker round, deletion with debt, the idle flags and the
        deletion hold-off on every channel
    * - back_to_back
-     - one channel at slot distances 1 to 8, every context field
+     - one channel at slot distances 1 to 8, every context field, and in
+       FUNC_LINE the deletion hold-off on all 16 channels with a deletion
+       due exactly when it ends
    * - errors
      - bad control codes, underrun inside a packet, parity errors, a full
        FIFO with clk_pma stopped
    * - registers
-     - every register, requests that meet on one register, a commit that
-       reconfigures a running channel
+     - every register, requests that meet on one register, commits that
+       move a running 100GBASE-R channel's first lane next to a running
+       40GBASE-R channel
    * - breakout16
      - sixteen 10GBASE-R channels, each at exactly 16 slot-rounds in 320,
        then all disabled and enabled again, restarting from the initial
        context
+
+Every run also checks that mac_ready rises no sooner than 8 clk_sys edges
+after the clk_sys domain leaves reset and 7 after the clk_pma domain's done
+flag, as the reset chain gives.
