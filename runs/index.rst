@@ -87,6 +87,13 @@ standard-cell and macro area that the flow reports.
      - not routed
      - 8,842 standard cells (60%)
 
+RTL freeze
+----------
+
+The RTL is frozen at commit bd786d6, the one that r07 and the runs after it
+were built from. From there on an RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit message.
+
 Function checks
 ---------------
 
