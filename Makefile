@@ -39,12 +39,12 @@ signoff:
 	$(MAKE) --no-print-directory flow-route
 	status=0; \
 	signoff run signoff/pcs_tx.toml -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory flow-clocks FLOW_DB=$(FLOW_WORK)/final.odb FLOW_PROPAGATED=1 \
-	  FLOW_SPEF=$(flow_results)/6_final.spef FLOW_TIMING=$(FLOW_WORK)/final_timing || status=1; \
-	$(MAKE) --no-print-directory flow-check FLOW_DB=$(FLOW_WORK)/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_WORK)/final.odb || status=1; \
+	$(MAKE) --no-print-directory flow-clocks FLOW_DB=$(FLOW_WORK)/eco.odb FLOW_PROPAGATED=1 \
+	  FLOW_SPEF=$(eco_results)/6_final.spef FLOW_TIMING=$(FLOW_WORK)/final_timing || status=1; \
+	$(MAKE) --no-print-directory flow-check FLOW_DB=$(FLOW_WORK)/eco.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_WORK)/eco.odb || status=1; \
 	$(MAKE) --no-print-directory check-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch || status=1; \
-	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_WORK)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_WORK)/eco.odb || status=1; \
 	$(MAKE) --no-print-directory check-negative || status=1; \
 	exit $$status

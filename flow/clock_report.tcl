@@ -28,7 +28,8 @@ set ::clock_tree_built 1
 read_sdc sdc/pcs_tx_[string tolower $mode].sdc
 set_propagated_clock [all_clocks]
 
-set partner [dict get {FUNC_SYS clk_sys FUNC_LINE clk_pma} $mode]
+# SHIFT has scan_clk alone, and no crossing
+set partner [dict get {FUNC_SYS clk_sys FUNC_LINE clk_pma SHIFT {}} $mode]
 
 # Latency at each register and register file clock pin: the active edge, midway between early and late,
 # as the port budgets count it.
@@ -67,7 +68,8 @@ foreach clock [lsort [dict keys $latency]] {
 # clk_core against its synchronous partner, over every register pair that a timed path joins
 set worst 0.0
 set pairs 0
-foreach {from to} [list clk_core $partner $partner clk_core] {
+set sides [expr {$partner eq "" ? {} : [list clk_core $partner $partner clk_core]}]
+foreach {from to} $sides {
   foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 100000 -endpoint_path_count 10] {
     set pins [[$path_end path] pins]
     set capture [get_full_name [[lindex $pins 0] instance]]
@@ -86,10 +88,10 @@ foreach {from to} [list clk_core $partner $partner clk_core] {
     incr pairs
   }
 }
-if {$pairs == 0} {
+if {$partner ne "" && $pairs == 0} {
   set failed 1
   lappend rows [format "%-9s %-5s %-34s %8s %8.1f  %s" $mode $corner "clk_core to $partner crossing" none $skew_limit FAIL]
-} else {
+} elseif {$partner ne ""} {
   row "clk_core to $partner ($pairs pairs)" $worst $skew_limit
 }
 

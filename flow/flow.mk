@@ -17,7 +17,7 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	'DONT_USE_CELLS=$(flow_dont_use)'
 
-.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-clocks flow-check flow-constraints flow-timing flow-clean
+.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-clocks flow-check flow-constraints flow-timing flow-clean
 
 flow-synth:
 	mkdir -p $(FLOW_WORK)
@@ -84,12 +84,31 @@ $(FLOW_WORK)/final.odb: $(FLOW_WORK)/routed.odb flow/final_report.tcl
 	$(flow_make) NUM_CORES=$(FLOW_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(FLOW_WORK)/final.log 2>&1 || (tail -30 $(FLOW_WORK)/final.log; false)
 	cp $(flow_results)/6_final.odb $@
 
-# The register files have no layout of their own (GDS_ALLOW_EMPTY), so the merge leaves them as empty cells.
-$(FLOW_WORK)/final.gds: $(FLOW_WORK)/final.odb
-	$(flow_make) do-gds > $(FLOW_WORK)/gds.log 2>&1 || (tail -30 $(FLOW_WORK)/gds.log; false)
-	cp $(flow_results)/6_final.gds $@
+# Slew repair on the routed database (flow/eco.tcl), judged on the extracted parasitics at each corner in turn.
+# The repaired database is a variant of its own, whose final report and GDS the flow then writes.
+eco_results = $(FLOW_WORK)/results/asap7/pcs_tx/eco
+flow-eco: $(FLOW_WORK)/eco.odb
 
-$(FLOW_WORK)/routed.png: $(FLOW_WORK)/final.odb flow/picture.tcl flow/picture.py
+$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/final.odb flow/eco.tcl
+	mkdir -p $(FLOW_WORK)/eco $(eco_results)
+	FLOW_DB=$(flow_results)/6_1_fill.odb FLOW_SPEF=$(flow_results)/6_final.spef FLOW_CORNER=fast \
+	  FLOW_ECO_DB=$(FLOW_WORK)/eco/fast.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/eco.tcl > $(FLOW_WORK)/eco.log 2>&1 || (tail -20 $(FLOW_WORK)/eco.log; false)
+	FLOW_DB=$(FLOW_WORK)/eco/fast.odb FLOW_SPEF=$(flow_results)/6_final.spef FLOW_CORNER=slow \
+	  FLOW_ECO_DB=$(eco_results)/6_1_fill.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/eco.tcl >> $(FLOW_WORK)/eco.log 2>&1 || (tail -20 $(FLOW_WORK)/eco.log; false)
+	grep FLW-094 $(FLOW_WORK)/eco.log
+	cp $(flow_results)/6_1_fill.sdc $(eco_results)/6_1_fill.sdc
+	cp $(flow_results)/6_final.sdc $(eco_results)/6_final.sdc
+	$(flow_make) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ROUTE_CORES) do-6_report >> $(FLOW_WORK)/eco.log 2>&1 || (tail -30 $(FLOW_WORK)/eco.log; false)
+	cp $(eco_results)/6_final.odb $@
+
+# The register files have no layout of their own (GDS_ALLOW_EMPTY), so the merge leaves them as empty cells.
+$(FLOW_WORK)/final.gds: $(FLOW_WORK)/eco.odb
+	$(flow_make) FLOW_VARIANT=eco do-gds > $(FLOW_WORK)/gds.log 2>&1 || (tail -30 $(FLOW_WORK)/gds.log; false)
+	cp $(eco_results)/6_final.gds $@
+
+$(FLOW_WORK)/routed.png: $(FLOW_WORK)/eco.odb flow/picture.tcl flow/picture.py
 	FLOW_DB=$< FLOW_DEF=$(FLOW_WORK)/final.def openroad -no_splash -no_init -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(FLOW_WORK)/final.def -rd png_file=$@ -r flow/picture.py >> $(FLOW_WORK)/picture.log 2>&1
 
@@ -123,13 +142,13 @@ flow-timing:
 	  done; \
 	done
 
-# Insertion delay and skew against the specification's targets, in both functional modes at both corners.
-# Every case runs and prints its table before the target fails.
+# Insertion delay and skew against the specification's targets, in every mode at both corners, and the
+# clk_core crossing skew in the functional modes. Every case runs and prints its table before the target fails.
 flow-clocks:
 	mkdir -p $(FLOW_TIMING)
 	status=0; \
 	for corner in slow fast; do \
-	  for mode in FUNC_SYS FUNC_LINE; do \
+	  for mode in FUNC_SYS FUNC_LINE SHIFT; do \
 	    $(flow_timing_env) FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_REPORTS=$(FLOW_TIMING) \
 	      openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/clock_report.tcl > $(FLOW_TIMING)/$$mode.$$corner.clocks.log 2>&1 \
 	      || status=1; \
