@@ -8,8 +8,9 @@ that starts with its name. Slack is the
 worst over the clocks of the mode at the slow corner (SS, 0.63 V,
 100 C) with 5% derates, 10% on the register-file macros (typical view
 only, so figures through them are estimates), 30 ps setup and 8 ps hold
-uncertainty. Before the clock tree the clocks are ideal. Area is the
-standard-cell and macro area that the flow reports.
+uncertainty. Before the clock tree the clocks are ideal. From r08 on the
+figures are signoff's, on parasitics that it extracts from the routed
+database. Area is the standard-cell and macro area that the flow reports.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +87,24 @@ standard-cell and macro area that the flow reports.
      - 0
      - not routed
      - 8,842 standard cells (60%)
+   * - r08
+     - detailed route, final, whole sign-off
+     - +38.4
+     - +80.7
+     - 0
+     - +1.7 (fast)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 8,694 standard cells, 60.3% with macros
+   * - r09
+     - slew ECO, whole sign-off
+     - +38.4
+     - +80.7
+     - 0
+     - +1.7 (fast)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - as r08
 
 RTL freeze
 ----------

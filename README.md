@@ -12,52 +12,61 @@ markers with BIP-8 on up to 40 lanes, idle deletion, and AHB-Lite registers.
 One layout closes three modes: FUNC_SYS (clk_core on clk_sys), FUNC_LINE
 (clk_core on clk_pma) and SHIFT.
 
-![placed layout](runs/pictures/layout.png)
+![routed layout](runs/pictures/routed.png)
 
-Placed layout of run r03, drawn by flow/picture.py: the five buffer macros and
-the two context macros in dark grey (column A at the west edge, column B with
-the context macros above and below), and the standard cells coloured by unit
-(MAC side red, read control yellow, context orange, encoders green, scrambler
-light blue, lanes and markers blue, output FIFO magenta, AHB slave teal,
-active configuration brown, status olive).
+Routed layout of run r08, drawn by flow/picture.py from the final database:
+the five buffer register files and the two context register files in dark
+grey (column A at the west edge, column B with the context files above and
+below), and the standard cells coloured by unit (MAC side red, read control
+yellow, context orange, encoders green, scrambler light blue, lanes and
+markers blue, the rest of the core purple, output FIFO magenta, AHB slave
+teal, active configuration brown, status olive). Filler, decap and tap
+cells are light grey. The placed layout of r03 is runs/pictures/layout.png.
 
-The design is **not signed off**. Open items stand in `signoff/pending`.
+The design is **not signed off**. The whole `signoff run` ends in FAIL on
+two checks, the static IR drop and the clock-pin slew at the typical
+corner, which stand with their figures in `signoff/pending` with the one
+own clock target that is missed.
 
 ## Targets and results
 
-Figures come from the runs that runs/index.rst lists, at the commit named. No
-run has reached a routed database yet (the first detailed route, r06, had
-3,423 violations after its second pass and did not finish), so slack is from
-global routing with estimated parasitics (run r04) and not from sign-off.
-`make test` passed from a fresh clone with an empty HOME in about 23
-minutes (9 passed, 0 failed) at commit eda3b78.
+Figures come from the runs that runs/index.rst lists, at the commit named.
+Sign-off figures are from the whole `signoff run` on the routed database
+with the slew ECO (run r09), with parasitics extracted by signoff. `make test` passed from a fresh clone with an empty HOME in about 35
+minutes (9 passed, 0 failed) at commit 4fc8a32, while a detailed route ran
+on the same machine.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | f02, 454232d |
-| FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles (fill 2) | f02, 454232d |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +103.5 ps, FUNC_LINE +155.3 ps, SHIFT +4,584 ps (global route) | r04, 91fe122 |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +18.5 ps at SS, +9.7 ps at FF (global route) | r04, 91fe122 |
-| skew within each domain | at most 80 ps | 25 to 40 ps at SS, 12 to 27 ps at FF | r04, 91fe122 |
-| skew between clk_core and its partner at the crossing | at most 80 ps | 28.7 ps (FUNC_SYS) and 21.4 ps (FUNC_LINE) at SS after the clock tree, not yet routed. The r04 tree now in routing misses it at SS (121.0 and 106.5 ps) | r05, fa5178b and r04, 91fe122 |
-| insertion delay | 350 ps, clk_core 420 ps | **missed at SS**: clk_core 417.4 ps (FUNC_SYS) and 435.1 ps (FUNC_LINE), others 365 to 427 ps after the clock tree, met at FF (207 to 245 ps) | r05, fa5178b |
+| line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | r09 (signoff bench), fb4b3f0 |
+| FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles (fill 2) | r09, fb4b3f0 |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +38.4 ps, FUNC_LINE +80.7 ps, SHIFT +4,588 ps (signoff) | r09, fb4b3f0 |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +1.7 ps at FF, +22.4 ps at SS (signoff) | r09, fb4b3f0 |
+| insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 332.1 ps (FUNC_SYS) and 348.9 ps (FUNC_LINE), clk_sys 306.5, clk_pma 339.4, hclk 340.6 ps; scan_clk in SHIFT **408.2 ps** (open) | r09, fb4b3f0 |
+| skew within each domain | at most 80 ps | 22.7 to 40.5 ps at SS (routed), 51.0 ps for scan_clk | r09, fb4b3f0 |
+| skew between clk_core and its partner at the crossing | at most 80 ps | 33.6 ps (FUNC_SYS) and 20.2 ps (FUNC_LINE) at SS, routed | r09, fb4b3f0 |
+| clock-pin slew at TT | at most 60 ps (signoff) | **83.7 ps** on 16 flops beside a context register file (open) | r08, r09 |
+| static IR drop per rail | 3% | **4.41% VDD, 4.85% VSS** (open) | r08, r09 |
 | starting utilization and aspect | 50%, 1.2 | 50.1%, core 119.8 x 143.6 um (1.199) | r03, 681cfac |
-| routing layers and M7 reservation | M1 to M7, one M7 track in three | met (floorplan check) | r03, 681cfac |
-| SLVT share | at most 32% of cells | 22.2% placed | r03, 681cfac |
-| static IR drop per rail | 3% | not yet measured | none |
-| no clk_core pulse under half a clk_sys period | 0.5 ns | narrowest phase 0.500 ns over 68 switches at four clk_pma phases (`make check-clock-switch`) | RTL of 459af1b |
-| traffic after a mode switch matches the model | pass | pass (modeswitch run) | f02, 454232d |
-| size | about 47,000 instances | 52,938 synthesized cells, 62,475 placed instances, 75,332 after the clock tree and hold repair | r03, r04 |
-| DRC, LVS, antenna, sign-off timing | clean | not yet run | none |
+| routed utilization and size | | 60.3%, 65,881 placed cells, 326,211 um of wire, 0 router violations | r08 |
+| routing layers and M7 reservation | M1 to M7, one M7 track in three | met (floorplan check, signoff routing) | r09, fb4b3f0 |
+| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | r09, fb4b3f0 |
+| SLVT share | at most 32% of cells | 21.2% routed | r09, fb4b3f0 |
+| power at 1.0 GHz, workload | | 70.0 mW, 47.9 mW of it in the register files | r08 |
+| no clk_core pulse under half a clk_sys period | 0.5 ns | narrowest phase 0.500 ns over 68 switches (`make check-clock-switch`) | RTL of bd786d6 |
+| mutants, default draw and seed 3 | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20, seed 3 29 of 30 and 20 of 20 | f03 |
+| coverage | 90% of lines and branches | 99.87% and 99.40% | f03 |
+| size | about 47,000 instances | 52,926 synthesized cells, 65,881 placed cells routed | r07, r08 |
 
-The RTL is not frozen yet. The last RTL change is commit 459af1b.
+The RTL is frozen at commit bd786d6 (runs/index.rst).
 
-Closed so far: the RTL at full size with its testbench (all runs, coverage and
-the default mutant draw pass), constraints for every mode, placement with
-positive slack in both functional modes, global routing without overflow,
-and the own checks. Open: detailed routing, GDS, IR drop and the whole
-sign-off run; clock insertion at the slow corner (`signoff/pending`); a
-second mutant draw that catches 25 of 30; the RTL freeze.
+Closed: the RTL at full size with its testbench (all runs, coverage and both
+mutant draws pass), constraints for every mode, clock trees that meet every
+functional insertion and skew target after routing, a clean detailed route,
+GDS, DRC, LVS, timing with no negative slack in any mode or corner, and the
+own checks on the routed database. Open: the static IR drop, the clock-pin
+slew beside the context register files, and the scan_clk insertion delay in
+SHIFT (`signoff/pending`).
 
 ## Documents
 
@@ -84,6 +93,7 @@ timing across a hierarchy does not apply.
 | `make test` | the test command that CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutants checks, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks and their runs on bad inputs |
 | `make bench` | the testbench on the RTL through signoff |
 | `make flow-place` | synthesis, floorplan, scan, power grid and placement under `build/flow` |
+| `make flow-route` | from placement on: clock trees, global and detailed routing, the slew and clock ECO stages, final report, GDS and the routed picture |
 | `make flow-timing` | placed timing in every mode at the slow corner |
 | `make fifo-model` | the cycle model behind the output FIFO's high mark |
 | `make signoff` | rebuilds from a clean checkout to GDS and runs the whole sign-off and the own checks |
