@@ -104,8 +104,10 @@ the multiplexer's gate enables instead.
      - serious
      - The stage budget is about 750 ps with RVT flops and 40 ps of local
        skew.
-     - placed timing at SS of the first synthesized netlist
-     - met, run r03 (FUNC_SYS clk_core +141 ps placed at SS)
+     - placed timing at SS of the first synthesized netlist, then sign-off
+       timing of the routed block
+     - met, run r03 (FUNC_SYS clk_core +141 ps placed at SS) and run r09
+       (signoff on extracted parasitics, FUNC_SYS +38.4 ps at SS)
    * - R9
      - The macro output fed the encoders directly, and its 218 ps is a
        typical figure. At SS it is about 320 ps, so one stage could not hold

@@ -697,8 +697,8 @@ module pcs_tx_tb;
     end
   endtask
 
-  task automatic datapath_reset(bit system_side, real length_ns);
-    #(0.37);
+  // the reset's own side clears its port outputs at once
+  task automatic assert_datapath_reset(bit system_side, string cause);
     model.datapath_reset(now_ps());
     if (system_side) begin
       sys_reset_ps = now_ps();
@@ -710,9 +710,14 @@ module pcs_tx_tb;
     end
     #0.001;
     if (system_side && (mac_ready !== 1'b0 || mac_credit !== '0))
-      fail("mac_ready or mac_credit not cleared at once by rst_sys_n");
+      fail({"mac_ready or mac_credit not cleared at once by ", cause});
     if (!system_side && (fec_valid !== 1'b0 || fec_block !== '0 || fec_lane !== '0))
-      fail("fec_ outputs not cleared at once by rst_pma_n");
+      fail({"fec_ outputs not cleared at once by ", cause});
+  endtask
+
+  task automatic datapath_reset(bit system_side, real length_ns);
+    #(0.37);
+    assert_datapath_reset(system_side, system_side ? "rst_sys_n" : "rst_pma_n");
     #(length_ns);
     if (mac_ready !== 1'b0 || mac_credit !== '0)
       fail("mac_ready or mac_credit not cleared during the datapath reset");
@@ -725,20 +730,7 @@ module pcs_tx_tb;
   task automatic short_datapath_reset(bit system_side);
     @(posedge clk_sys);
     #0.25;
-    model.datapath_reset(now_ps());
-    if (system_side) begin
-      sys_reset_ps = now_ps();
-      rst_sys_n = 0;
-    end
-    else begin
-      pma_reset_ps = now_ps();
-      rst_pma_n = 0;
-    end
-    #0.001;
-    if (system_side && (mac_ready !== 1'b0 || mac_credit !== '0))
-      fail("mac_ready or mac_credit not cleared at once by a short rst_sys_n pulse");
-    if (!system_side && (fec_valid !== 1'b0 || fec_block !== '0 || fec_lane !== '0))
-      fail("fec_ outputs not cleared at once by a short rst_pma_n pulse");
+    assert_datapath_reset(system_side, system_side ? "a short rst_sys_n pulse" : "a short rst_pma_n pulse");
     #0.499;
     if (system_side)
       rst_sys_n = 1;
