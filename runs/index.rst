@@ -105,6 +105,15 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 0
      - 0 router violations, 0 judged DRC markers
      - as r08
+   * - r10
+     - clock ECO, detailed route stopped in pass 1
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 571 router violations after pass 0
+     - as r09 plus two BUFx12
 
 RTL freeze
 ----------

@@ -66,7 +66,9 @@ functional insertion and skew target after routing, a clean detailed route,
 GDS, DRC, LVS, timing with no negative slack in any mode or corner, and the
 own checks on the routed database. Open: the static IR drop, the clock-pin
 slew beside the context register files, and the scan_clk insertion delay in
-SHIFT (`signoff/pending`).
+SHIFT (`signoff/pending`). A leaf buffer for each context register file
+(`make flow-eco-clock`, run r10) was stopped in detailed routing with 571
+violations, and is not part of the flow yet.
 
 ## Documents
 
