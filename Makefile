@@ -47,4 +47,5 @@ signoff:
 	$(MAKE) --no-print-directory check-clock-switch || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_WORK)/eco.odb || status=1; \
 	$(MAKE) --no-print-directory check-negative || status=1; \
+	$(MAKE) --no-print-directory check-negative-clocks CLOCK_DB=$(FLOW_WORK)/eco.odb || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ slvt_candidates = $(CURDIR)/build/flow/results/asap7/pcs_tx/eco_clock/6_final.od
 	$(CURDIR)/build/flow/gpl.odb
 SLVT_DB ?= $(firstword $(shell ls -t $(slvt_candidates) 2> /dev/null))
 
-.PHONY: check-scan check-xcheck check-slvt check-negative
+.PHONY: check-scan check-xcheck check-slvt check-negative check-negative-clocks
 
 check-scan:
 	python3 tests/scan_shift/scan_shift.py $(SCAN_DB) --work $(CHECK_WORK)/scan
@@ -22,3 +22,9 @@ check-slvt:
 # every check above on a bad input, each of which must fail
 check-negative:
 	CHECK_WORK=$(CHECK_WORK) SCAN_DB=$(SCAN_DB) bash tests/check_negative.sh
+
+# the clock report on a routed or clock tree database, against a skew limit that it must fail
+CLOCK_DB ?= $(CURDIR)/build/flow/cts.odb
+
+check-negative-clocks:
+	CHECK_WORK=$(CHECK_WORK) CLOCK_DB=$(CLOCK_DB) bash tests/check_negative_clocks.sh
