@@ -23,18 +23,22 @@ markers blue, the rest of the core purple, output FIFO magenta, AHB slave
 teal, active configuration brown, status olive). Filler, decap and tap
 cells are light grey. The placed layout of r03 is runs/pictures/layout.png.
 
-The design is **not signed off**. The whole `signoff run` ends in FAIL on
-two checks, the static IR drop and the clock-pin slew at the typical
-corner, which stand with their figures in `signoff/pending` with the one
-own clock target that is missed.
+The design is **not signed off**. The whole `signoff run` on the routed
+database (run r09) passed 26 checks and failed two, the static IR drop and
+the clock-pin slew at the typical corner. Both stand with their figures in
+`signoff/pending`, with the one own clock target that is missed. That run
+read the pending list before those rows were written, so it printed
+SIGNOFF FAIL. A later `--only ir` run shows its rows as open.
 
 ## Targets and results
 
 Figures come from the runs that runs/index.rst lists, at the commit named.
 Sign-off figures are from the whole `signoff run` on the routed database
-with the slew ECO (run r09), with parasitics extracted by signoff. `make test` passed from a fresh clone with an empty HOME in about 35
-minutes (9 passed, 0 failed) at commit 4fc8a32, while a detailed route ran
-on the same machine.
+with the slew ECO (run r09), with parasitics extracted by signoff. The DRC
+deck ran on 39 of the die's 195 windows, as signoff draws them.
+`make test` passed from a fresh clone with an empty HOME in about 29
+minutes (9 passed, 0 failed) at commit 183cbdd. The later commits of this
+session change only documents, run records and the `make signoff` target.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
