@@ -37,8 +37,9 @@ Sign-off figures are from the whole `signoff run` on the routed database
 with the slew ECO (run r09), with parasitics extracted by signoff. The DRC
 deck ran on 39 of the die's 195 windows, as signoff draws them.
 `make test` passed from a fresh clone with an empty HOME in about 29
-minutes (9 passed, 0 failed) at commit 183cbdd. The later commits of this
-session change only documents, run records and the `make signoff` target.
+minutes (9 passed, 0 failed) at commit 183cbdd. The later commits change
+only documents, run records, the `make signoff` target and a check target
+that it calls.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
