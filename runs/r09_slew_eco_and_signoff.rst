@@ -33,9 +33,18 @@ commit fb4b3f0, passed 26 checks and failed two::
   SIGNOFF FAIL pcs_tx (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The pending rows for both were written while the run was under way, so it
-judged them without the list and gave FAIL. Timing, DRC, LVS, routing,
-gate-level simulation, equivalence and the RTL match all passed. The run's
-figures are in runs/signoff.csv.
+judged them without the list and gave FAIL. A second whole run on the same
+database at commit 070dd56 (``-j 14``, without ``--record``) read them and
+ended::
+
+  OPEN  ir           0 of 2 items passed
+  OPEN  clocks       24 of 27 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF OPEN pcs_tx (not signed off): 27 passed; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Timing, DRC, LVS, routing, gate-level simulation, equivalence and the RTL
+match passed in both runs. The first run's figures are in
+runs/signoff.csv, and the second matched them.
 
 .. list-table::
    :header-rows: 1

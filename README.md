@@ -24,11 +24,10 @@ teal, active configuration brown, status olive). Filler, decap and tap
 cells are light grey. The placed layout of r03 is runs/pictures/layout.png.
 
 The design is **not signed off**. The whole `signoff run` on the routed
-database (run r09) passed 26 checks and failed two, the static IR drop and
-the clock-pin slew at the typical corner. Both stand with their figures in
-`signoff/pending`, with the one own clock target that is missed. That run
-read the pending list before those rows were written, so it printed
-SIGNOFF FAIL. A later `--only ir` run shows its rows as open.
+database ends in SIGNOFF OPEN (run r09, second run): 27 checks pass, and
+two are open, the static IR drop and the clock-pin slew at the typical
+corner. Both stand with their figures in `signoff/pending`, with the one
+own clock target that is missed.
 
 ## Targets and results
 
