@@ -38,7 +38,7 @@ fifo-model:
 signoff:
 	$(MAKE) --no-print-directory flow-route
 	status=0; \
-	signoff run signoff/pcs_tx.toml -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/pcs_tx.toml -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory flow-clocks FLOW_DB=$(FLOW_WORK)/eco.odb FLOW_PROPAGATED=1 \
 	  FLOW_SPEF=$(eco_results)/6_final.spef FLOW_TIMING=$(FLOW_WORK)/final_timing || status=1; \
 	$(MAKE) --no-print-directory flow-check FLOW_DB=$(FLOW_WORK)/eco.odb || status=1; \

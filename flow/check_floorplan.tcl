@@ -8,6 +8,8 @@ proc pass {message} {
   puts "ok: $message"
 }
 
+source [file join [file dirname [info script]] scan_trace.tcl]
+
 # flow settings
 set config_file [file dirname [file normalize [info script]]]/config.mk
 if {[info exists ::env(FLOW_CONFIG)]} {
@@ -403,31 +405,6 @@ proc net_port {net} {
     set net $through
   }
   return ""
-}
-
-# a net that a functional port drives through gates, as a reset synchronizer's clear is
-proc from_port {net depth} {
-  if {$net eq "NULL" || $depth > 12} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    return [expr {![string match "scan_*" [$bterm getName]]}]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {[regexp {DFF|SDF} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    foreach input [$driver getITerms] {
-      if {[$input getIoType] eq "INPUT" && [from_port [$input getNet] [expr {$depth + 1}]]} {
-        return 1
-      }
-    }
-  }
-  return 0
 }
 
 # A synchronizer's first stage takes its data straight from another domain, a port or a tie cell,

@@ -33,39 +33,113 @@ proc clock_leaves {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
-      return [$iterm getAvgXY]
+      return [$iterm getInst]
     }
   }
   return ""
 }
 
-# register file clock pins on the nearest leaf of their own tree
+# A clock buffer of the tree's own kind, placed at a point for detailed placement to legalize.
+proc clock_buffer_at {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Register file clock pins, each on a leaf buffer of its own
+# A clock pin loads 25 fF, as much as a leaf's 30 flops, and a pin that shared a leaf with flops gave that
+# leaf 84 ps of slew at the typical corner. Each pin's buffer hangs on the net that feeds the nearest leaf
+# buffer, so it stands at the leaves' depth, and is placed beside the pin outside the macro's halo.
+set halo [ord::microns_to_dbu 2.5]
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry name pin root_name
-  set iterm [[$block findInst $name] findITerm $pin]
+  set macro [$block findInst $name]
+  set iterm [$macro findITerm $pin]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  if {!$found} {
-    lassign [[$block findInst $name] getLocation] pin_x pin_y
-  }
+  set box [$macro getBBox]
   set best ""
   set best_distance 0
   foreach leaf [clock_leaves [$block findNet $root_name]] {
-    lassign [driver_location $leaf] found x y
-    if {$found != 1} {
+    set leaf_buffer [driver $leaf]
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
       continue
     }
+    lassign [$leaf_buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $leaf_buffer
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 931 [format "%s/%s on %s, %.1f um from its driver" $name $pin [$best getName] [ord::dbu_to_microns $best_distance]]
+  if {$best eq ""} {
+    utl::error FLW 935 "no leaf buffer found for $name/$pin"
+  }
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMax] + $halo}]
+  } else {
+    set x [expr {[$box xMin] - $halo - [[[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] getWidth]}]
+  }
+  set parent [[$best findITerm A] getNet]
+  set leaf [clock_buffer_at clkbuf_regfile_$index $parent $x $pin_y]
+  $iterm connect $leaf
+  utl::info FLW 931 [format "%s/%s on clkbuf_regfile_%d, beside leaf buffer %s" $name $pin $index [$best getName]]
+  incr index
 }
+
+# scan_clk from its port to the three test muxes through one buffer at the port
+# The tree builder gives scan_clk two levels of buffers between the port and the muxes, placed near the
+# muxes, so that the port drives the whole wire up from the south edge. One buffer beside the port drives
+# that wire instead.
+set port [$block findBTerm scan_clk]
+set port_net [$port getNet]
+set buffers {}
+set nets {}
+set muxes {}
+set queue [list $port_net]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend buffers $inst
+      lappend nets $output
+      lappend queue $output
+    } else {
+      lappend muxes $iterm
+    }
+  }
+}
+foreach iterm $muxes {
+  $iterm disconnect
+}
+foreach inst $buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $nets {
+  odb::dbNet_destroy $net
+}
+set port_box [$port getBBox]
+set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root [clock_buffer_at clkbuf_scan_clk_port $port_net $x [[$block getCoreArea] yMin]]
+foreach iterm $muxes {
+  $iterm connect $root
+}
+utl::info FLW 936 "scan_clk: [llength $buffers] tree buffers replaced by one at the port, which drives [llength $muxes] test muxes"
 
 # clock switch gates straight on their test muxes
 # The tree builder gives each gate of the glitch-free mux, the only sink on its test mux's macro tree, two buffers

@@ -4,7 +4,7 @@ FLOW_CORES ?= 8
 FLOW_ROUTE_CORES ?= 10
 
 flow_results = $(FLOW_WORK)/results/asap7/pcs_tx/base
-flow_hooks = synth_keep floorplan scan pdn top_tracks io connect
+flow_hooks = synth_keep floorplan scan scan_trace pdn top_tracks io connect
 flow_sources = $(wildcard rtl/*.sv) sdc/pcs_tx_flow.sdc flow/config.mk $(flow_hooks:%=flow/%.tcl)
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
@@ -17,7 +17,7 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	'DONT_USE_CELLS=$(flow_dont_use)'
 
-.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-eco-clock flow-clocks flow-check flow-constraints flow-timing flow-clean
+.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-clocks flow-check flow-constraints flow-timing flow-clean
 
 flow-synth:
 	mkdir -p $(FLOW_WORK)
@@ -102,22 +102,6 @@ $(FLOW_WORK)/eco.odb: $(FLOW_WORK)/final.odb flow/eco.tcl
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_final.sdc
 	$(flow_make) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ROUTE_CORES) do-6_report >> $(FLOW_WORK)/eco.log 2>&1 || (tail -30 $(FLOW_WORK)/eco.log; false)
 	cp $(eco_results)/6_final.odb $@
-
-# Register files whose two clock pins share one leaf of the tree get a leaf buffer of their own
-# (flow/eco_clock.tcl), placed in a filler gap and routed incrementally, as variant eco_clock. The stage is
-# not yet part of flow-route, since no whole sign-off has run on it.
-clock_results = $(FLOW_WORK)/results/asap7/pcs_tx/eco_clock
-flow-eco-clock: $(FLOW_WORK)/eco_clock.odb
-
-$(FLOW_WORK)/eco_clock.odb: $(FLOW_WORK)/eco.odb flow/eco_clock.tcl
-	mkdir -p $(FLOW_WORK)/eco_clock $(clock_results)
-	FLOW_DB=$(eco_results)/6_1_fill.odb FLOW_ECO_DB=$(clock_results)/6_1_fill.odb FLOW_REPORTS=$(FLOW_WORK)/eco_clock \
-	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_clock.tcl > $(FLOW_WORK)/eco_clock.log 2>&1 || (tail -20 $(FLOW_WORK)/eco_clock.log; false)
-	grep FLW-095 $(FLOW_WORK)/eco_clock.log
-	cp $(eco_results)/6_1_fill.sdc $(clock_results)/6_1_fill.sdc
-	cp $(eco_results)/6_final.sdc $(clock_results)/6_final.sdc
-	$(flow_make) FLOW_VARIANT=eco_clock NUM_CORES=$(FLOW_ROUTE_CORES) do-6_report >> $(FLOW_WORK)/eco_clock.log 2>&1 || (tail -30 $(FLOW_WORK)/eco_clock.log; false)
-	cp $(clock_results)/6_final.odb $@
 
 # The register files have no layout of their own (GDS_ALLOW_EMPTY), so the merge leaves them as empty cells.
 $(FLOW_WORK)/final.gds: $(FLOW_WORK)/eco.odb

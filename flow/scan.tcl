@@ -1,6 +1,7 @@
 set ::block [ord::get_db_block]
 set ::chain_count 16
 set ::clock_switch u_clock_switch
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 proc port_net {name} {
   global block
@@ -141,31 +142,6 @@ proc trace_domains {} {
     }
   }
   return $domain
-}
-
-# a net that a functional port drives through gates, as a reset synchronizer's clear is
-proc from_port {net depth} {
-  if {$net eq "NULL" || $depth > 12} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    return [expr {![string match "scan_*" [$bterm getName]]}]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {[regexp {DFF|SDF} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    foreach input [$driver getITerms] {
-      if {[$input getIoType] eq "INPUT" && [from_port [$input getNet] [expr {$depth + 1}]]} {
-        return 1
-      }
-    }
-  }
-  return 0
 }
 
 # A synchronizer's first stage takes its data straight from another domain, a port or a tie cell.

@@ -1,6 +1,5 @@
 # One M7 track in three is kept free for the switch core's buses that cross the group.
-# Each reserved track gets a routing obstruction of one wire width; tracks that a supply strap
-# already covers or crowds are left to the strap.
+# Each reserved track gets a routing obstruction of one wire width.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set layer [$tech findLayer M7]
@@ -23,25 +22,28 @@ foreach net [$block getNets] {
   }
 }
 
+# Every third track is reserved, counted over all tracks. A track that a strap covers passes its turn to
+# the next free one, so the count stays one in three.
 set reserved 0
 set index 0
 foreach x [$track_grid getGridX] {
-  if {$index % 3 == 0} {
-    set left [expr {$x - $half_width}]
-    set right [expr {$x + $half_width}]
-    set clear 1
-    foreach strap $straps {
-      lassign $strap strap_left strap_right
-      if {$right + $spacing > $strap_left && $left - $spacing < $strap_right} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear && $left >= [$die xMin] && $right <= [$die xMax]} {
-      odb::dbObstruction_create $block $layer $left [$die yMin] $right [$die yMax]
-      incr reserved
+  incr index
+  if {3 * $reserved >= $index} {
+    continue
+  }
+  set left [expr {$x - $half_width}]
+  set right [expr {$x + $half_width}]
+  set clear [expr {$left >= [$die xMin] && $right <= [$die xMax]}]
+  foreach strap $straps {
+    lassign $strap strap_left strap_right
+    if {$right + $spacing > $strap_left && $left - $spacing < $strap_right} {
+      set clear 0
+      break
     }
   }
-  incr index
+  if {$clear} {
+    odb::dbObstruction_create $block $layer $left [$die yMin] $right [$die yMax]
+    incr reserved
+  }
 }
-utl::info FLW 910 "reserved $reserved M7 tracks for the top's buses"
+utl::info FLW 910 "reserved $reserved of $index M7 tracks for the top's buses"

@@ -461,22 +461,36 @@ module pcs_ahb_slave (
 
   // handshake and response checks
   // verilator lint_off SYNCASYNCNET
-  commit_rise_without_ack: assert property (@(posedge clk) disable iff (!rst_n)
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  commit_rise_without_ack: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(commit_req && !$past(commit_req) && $past(commit_ack_sync)));
 
-  commit_fall_on_ack: assert property (@(posedge clk) disable iff (!rst_n)
+  commit_fall_on_ack: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(!commit_req && $past(commit_req) && !$past(commit_ack_sync)));
 
-  snapshot_rise_without_ack: assert property (@(posedge clk) disable iff (!rst_n)
+  snapshot_rise_without_ack: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(snapshot_req && !$past(snapshot_req) && $past(snapshot_ack_sync)));
 
-  snapshot_fall_on_ack: assert property (@(posedge clk) disable iff (!rst_n)
+  snapshot_fall_on_ack: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(!snapshot_req && $past(snapshot_req) && !$past(snapshot_ack_sync)));
 
-  standby_stable_in_commit: assert property (@(posedge clk) disable iff (!rst_n)
+  standby_stable_in_commit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(standby != $past(standby) && $past(commit_busy) && !$past(clear_standby)));
 
-  error_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
+  error_two_cycles: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(ahb_hresp && ahb_hreadyout && !$past(ahb_hresp)));
   // verilator lint_on SYNCASYNCNET
 

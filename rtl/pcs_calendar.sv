@@ -114,13 +114,27 @@ module pcs_calendar (
 
   // The checks sample the asynchronous reset only to disable themselves.
   // verilator lint_off SYNCASYNCNET
-  round_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  round_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     round <= 3'(LAST_ROUND));
 
-  first_slot_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  first_slot_matches: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     first_slot == (slot == 6'd0));
 
-  table_changes_at_wrap: assert property (@(posedge clk) disable iff (!rst_n)
+  table_changes_at_wrap: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     cal_table == $past(cal_table) || $past(cal_wrap));
   // verilator lint_on SYNCASYNCNET
 

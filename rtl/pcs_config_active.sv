@@ -105,17 +105,31 @@ module pcs_config_active (
 
   // handshake checks
   // verilator lint_off SYNCASYNCNET
-  ack_rise_on_request: assert property (@(posedge clk) disable iff (!rst_n)
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  ack_rise_on_request: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(commit_ack && !$past(commit_ack) && !($past(commit_req_sync) && $past(cal_wrap))));
 
-  ack_fall_on_release: assert property (@(posedge clk) disable iff (!rst_n)
+  ack_fall_on_release: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(!commit_ack && $past(commit_ack) && $past(commit_req_sync)));
 
-  bank_loads_on_apply: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_loads_on_apply: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !({clk_sel, marker_period, ch_config, cal_table} != $past({clk_sel, marker_period, ch_config, cal_table})
       && !$past(apply)));
 
-  reconfig_on_wrap: assert property (@(posedge clk) disable iff (!rst_n)
+  reconfig_on_wrap: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(ch_reconfig != 16'b0 && !cal_wrap));
   // verilator lint_on SYNCASYNCNET
 

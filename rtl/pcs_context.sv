@@ -294,14 +294,28 @@ module pcs_context (
 
   // The checks sample the asynchronous reset only to disable themselves.
   // verilator lint_off SYNCASYNCNET
-  debt_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  debt_never_negative: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !c2_delete || c2_deletable);
 
-  lane_pointer_in_round: assert property (@(posedge clk) disable iff (!rst_n)
+  lane_pointer_in_round: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(stage_served[2] && multi_lane)
     || lane_pointer[1:0] == 2'd0 && lane_pointer <= (c2_type[0] ? 5'd16 : 5'd0));
 
-  lane_flags_match: assert property (@(posedge clk) disable iff (!rst_n)
+  lane_flags_match: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !stage_served[2]
     || count_nonzero == (marker_count != 14'd0) && debt_owed == (debt != 4'd0));
   // verilator lint_on SYNCASYNCNET

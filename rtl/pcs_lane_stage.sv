@@ -163,13 +163,27 @@ module pcs_lane_stage (
 
   // The checks sample the asynchronous reset only to disable themselves.
   // verilator lint_off SYNCASYNCNET
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar g = 0; g < LANES; g++) begin : g_check
-    bip_lane_written_once: assert property (@(posedge clk) disable iff (!rst_n)
+    bip_lane_written_once: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !keeps_bip || $countones({c6_lane_select[3][g], c6_lane_select[2][g],
                                 c6_lane_select[1][g], c6_lane_select[0][g]}) <= 1);
   end
 
-  bip_lanes_within_channel: assert property (@(posedge clk) disable iff (!rst_n)
+  bip_lanes_within_channel: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !keeps_bip || c6_lane[3] >= c6_lane[0] && {1'b0, c6_lane[3]} < 7'(LANES)
     && (c6_lane_select[0] & ~c6_channel_lanes) == '0
     && (c6_lane_select[3] & ~c6_channel_lanes) == '0);

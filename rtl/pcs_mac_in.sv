@@ -176,11 +176,25 @@ module pcs_mac_in (
   // reset has come since. The check samples rst_n, which lint would report as
   // a synchronous use of the asynchronous reset.
   // verilator lint_off SYNCASYNCNET
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 16; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       $countones(wr_ptr_gray[4*c +: 4] ^ $past(wr_ptr_gray[4*c +: 4])) <= 1);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !($past(rst_n, 2) && $past(rst_n))
       || (4'($past(credit_pointer[c], 2) - $past(credit_pointer[c], 3)) <= 4'd2
           && 4'($past(write_pointer[c], 2) - $past(credit_pointer[c], 2)) <= 4'd8));

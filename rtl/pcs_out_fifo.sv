@@ -218,21 +218,46 @@ module pcs_out_fifo #(
 
   // disable iff reads the reset as a level, not as a synchronous input
   // verilator lint_off SYNCASYNCNET
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first edge of their clock that sees its reset low.
+  logic write_checks_armed;
+
+  initial begin
+    write_checks_armed = 1'b0;
+  end
+
+  always @(posedge wclk) begin
+    if (!wrst_n) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  logic read_checks_armed;
+
+  initial begin
+    read_checks_armed = 1'b0;
+  end
+
+  always @(posedge rclk) begin
+    if (!rrst_n) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
 
   // each Gray pointer moves one bit a cycle at its source
-  assert property (@(posedge wclk) disable iff (!wrst_n) $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge rclk) disable iff (!rrst_n) $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge wclk) disable iff (!wrst_n || !write_checks_armed) $countones(write_gray ^ $past(write_gray)) <= 1);
+  assert property (@(posedge rclk) disable iff (!rrst_n || !read_checks_armed) $countones(read_gray ^ $past(read_gray)) <= 1);
 
   // The read pointer copy moves one bit a cycle. The write pointer copy does too in FUNC_LINE, while
   // in FUNC_SYS the faster clk_core can move it more than one entry between clk_pma edges, and any
   // distance after clk_pma has stopped.
-  assert property (@(posedge wclk) disable iff (!wrst_n) $countones(read_gray_sync ^ $past(read_gray_sync)) <= 1);
-  assert property (@(posedge rclk) disable iff (!rrst_n)
+  assert property (@(posedge wclk) disable iff (!wrst_n || !write_checks_armed) $countones(read_gray_sync ^ $past(read_gray_sync)) <= 1);
+  assert property (@(posedge rclk) disable iff (!rrst_n || !read_checks_armed)
     !pma_selected || $countones(write_gray_sync ^ $past(write_gray_sync)) <= 1);
 
   // FUNC_LINE fill stays at LINE_FILL while entries keep arriving
-  assert property (@(posedge rclk) disable iff (!rrst_n) !(pma_selected && read) || available <= count_t'(LINE_FILL));
-  assert property (@(posedge rclk) disable iff (!rrst_n)
+  assert property (@(posedge rclk) disable iff (!rrst_n || !read_checks_armed) !(pma_selected && read) || available <= count_t'(LINE_FILL));
+  assert property (@(posedge rclk) disable iff (!rrst_n || !read_checks_armed)
     !(pma_selected && read && write_gray_seen != $past(write_gray_seen)) || available == count_t'(LINE_FILL));
 
 endmodule

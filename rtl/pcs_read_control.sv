@@ -170,21 +170,35 @@ module pcs_read_control (
 
   // The checks sample the asynchronous reset only to disable themselves.
   // verilator lint_off SYNCASYNCNET
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 16; c++) begin : g_check
-    credit_gray_one_bit: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_gray_one_bit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       $countones(credit_gray[4*c +: 4] ^ $past(credit_gray[4*c +: 4])) <= 1);
 
-    credit_one_step: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_one_step: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       4'(credit_pointer[c] - $past(credit_pointer[c])) <= 4'd1);
 
-    credit_behind_read: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_behind_read: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       4'(read_pointer[c] - credit_pointer[c]) <= 4'd8);
 
-    credit_gray_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_gray_matches: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       credit_gray[4*c +: 4] == binary_to_gray(credit_pointer[c]));
   end
 
-  read_behind_write: assert property (@(posedge clk) disable iff (!rst_n)
+  read_behind_write: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !c2_served || 4'(c2_write_pointer - pointer) <= 4'd8);
   // verilator lint_on SYNCASYNCNET
 

@@ -180,22 +180,36 @@ module pcs_status (
 
   // handshake and crossing checks
   // verilator lint_off SYNCASYNCNET
-  ack_rise_on_request: assert property (@(posedge clk) disable iff (!rst_n)
+  // The registers hold any value before reset has acted, so the checks start at
+  // the first clock edge that sees rst_n low.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  ack_rise_on_request: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(snapshot_ack && !$past(snapshot_ack) && !$past(snapshot_req_sync)));
 
-  ack_fall_on_release: assert property (@(posedge clk) disable iff (!rst_n)
+  ack_fall_on_release: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(!snapshot_ack && $past(snapshot_ack) && $past(snapshot_req_sync)));
 
-  held_copy_stable: assert property (@(posedge clk) disable iff (!rst_n)
+  held_copy_stable: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(snapshot_data != $past(snapshot_data) && !(snapshot_ack && !$past(snapshot_ack))));
 
-  underrun_gray_step: assert property (@(posedge clk) disable iff (!rst_n)
+  underrun_gray_step: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $countones(underrun_gray ^ $past(underrun_gray)) <= 1);
 
-  parity_gray_step: assert property (@(posedge clk) disable iff (!rst_n)
+  parity_gray_step: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $countones(parity_gray ^ $past(parity_gray)) <= 1);
 
-  overflow_gray_step: assert property (@(posedge clk) disable iff (!rst_n)
+  overflow_gray_step: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $countones(overflow_gray ^ $past(overflow_gray)) <= 1);
   // verilator lint_on SYNCASYNCNET
 

@@ -26,9 +26,12 @@ module pcs_tx_tb;
   logic clk_pma = 0;
   logic hclk = 0;
   logic scan_clk = 0;
-  logic rst_sys_n = 0;
-  logic rst_pma_n = 0;
-  logic ahb_hresetn = 0;
+  // The resets start high so that power_up asserts them with a falling edge. A register with an
+  // asynchronous reset and a stopped clock is otherwise never reset in a two-state simulation that
+  // starts from random values.
+  logic rst_sys_n = 1;
+  logic rst_pma_n = 1;
+  logic ahb_hresetn = 1;
   logic mac_valid = 0;
   logic [3:0] mac_channel = '0;
   logic [255:0] mac_data = '0;

@@ -1,7 +1,6 @@
 CHECK_WORK ?= $(CURDIR)/build/checks
 SCAN_DB ?= $(CURDIR)/build/flow/gpl.odb
-slvt_candidates = $(CURDIR)/build/flow/results/asap7/pcs_tx/eco_clock/6_final.odb \
-	$(CURDIR)/build/flow/results/asap7/pcs_tx/eco/6_final.odb \
+slvt_candidates = $(CURDIR)/build/flow/results/asap7/pcs_tx/eco/6_final.odb \
 	$(CURDIR)/build/flow/results/asap7/pcs_tx/base/6_final.odb \
 	$(CURDIR)/build/flow/results/asap7/pcs_tx/base/3_place.odb \
 	$(CURDIR)/build/flow/gpl.odb

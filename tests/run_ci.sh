@@ -27,8 +27,19 @@ signoff_step() {
   grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$out.log" && [ "$status" -eq 0 ]
 }
 
+# The function checks run beside the flow on six of the machine's threads, since neither needs the other.
 mkdir -p build/signoff
-step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+signoff run signoff/pcs_tx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function \
+  > build/signoff/ci-function.log 2>&1 &
+function_pid=$!
+
+function_result() {
+  wait "$function_pid"
+  local status=$?
+  cat build/signoff/ci-function.log
+  grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' build/signoff/ci-function.log && [ "$status" -eq 0 ]
+}
+
 step placement make --no-print-directory flow-gpl
 step early signoff_step build/signoff/ci-early --early build/flow/gpl.odb
 step floorplan make --no-print-directory flow-check FLOW_DB=build/flow/gpl.odb
@@ -37,6 +48,7 @@ step four_state make --no-print-directory check-xcheck
 step clock_switch make --no-print-directory check-clock-switch
 step slvt_share make --no-print-directory check-slvt SLVT_DB=build/flow/gpl.odb
 step checks_fail_on_bad_input make --no-print-directory check-negative SCAN_DB=build/flow/gpl.odb
+step function function_result
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
