@@ -117,8 +117,10 @@ while {[llength $queue]} {
     if {[clock_buffer $inst]} {
       set output [[$inst findITerm Y] getNet]
       lappend buffers $inst
-      lappend nets $output
-      lappend queue $output
+      if {$output ne "NULL"} {
+        lappend nets $output
+        lappend queue $output
+      }
     } else {
       lappend muxes $iterm
     }
