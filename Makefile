@@ -3,6 +3,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: test lint bench mutants early signoff clean fifo-model
 
 include flow/flow.mk
+include flow/views.mk
 include tests/checks.mk
 include tests/clock_switch/clock_switch.mk
 
@@ -33,11 +34,12 @@ fifo-model:
 	mkdir -p build/model
 	python3 model/fifo_cycle_model.py --cycles 30000 --seeds 3 --marks 11 14 | tee build/model/fifo_cycle_model.txt
 
-# Rebuilds to GDS from a clean checkout, then runs the whole sign-off and the own checks on the final
-# database. Every step runs, and the target fails if any of them failed.
+# Rebuilds to GDS from a clean checkout, builds the hand-off views, then runs the whole sign-off and the
+# own checks on the final database. Every step runs, and the target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory flow-route
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/pcs_tx.toml -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory flow-clocks FLOW_DB=$(FLOW_WORK)/eco.odb FLOW_PROPAGATED=1 \
 	  FLOW_SPEF=$(eco_results)/6_final.spef FLOW_TIMING=$(FLOW_WORK)/final_timing || status=1; \
@@ -48,4 +50,6 @@ signoff:
 	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FLOW_WORK)/eco.odb || status=1; \
 	$(MAKE) --no-print-directory check-negative || status=1; \
 	$(MAKE) --no-print-directory check-negative-clocks CLOCK_DB=$(FLOW_WORK)/eco.odb || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-views-negative || status=1; \
 	exit $$status
