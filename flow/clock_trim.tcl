@@ -48,10 +48,12 @@ while {1} {
 
 # The tree builder pads the partner's register tree with delay buffers up to its own estimate of clk_core's
 # latency. By the mode's constraints, which sign-off reads, the partner then arrives 10 to 70 ps after
-# clk_core's registers at the slow corner. Buffers come off the end of the pad until it arrives about 20 ps
-# before them, so that the spread of both trees stays within the crossing skew target.
+# clk_core's registers at the slow corner. Buffers come off the end of the pad until it arrives about 45 ps
+# before them. The spread of both trees then stays within the crossing skew target (39 and 51 ps at the
+# tree stage), and in SHIFT, where scan_clk reaches the partner's registers through the same pad, their
+# insertion comes closest to the scan_clk target.
 set step 21.0
-set excess [expr {[mean_latency $partner] - [mean_latency clk_core] + 20.0}]
+set excess [expr {[mean_latency $partner] - [mean_latency clk_core] + 45.0}]
 set count [expr {min([llength $chain], max(0, int(round($excess / $step))))}]
 if {$count > 0} {
   foreach buffer [lrange $chain end-[expr {$count - 1}] end] {
