@@ -162,7 +162,8 @@ the multiplexer's gate enables instead.
        three hclk cycles later, and an access that arrives earlier is held
        with ahb_hreadyout low.
      - reset_ahb run
-     - passed, run f01 (reset_ahb)
+     - passed, run f01 (reset_ahb). The fix assumes that clk_core runs: see
+       finding L1 below.
    * - S3
      - A reset from one side clears the other side's live port outputs
        between that side's clock edges.
@@ -182,3 +183,58 @@ the multiplexer's gate enables instead.
        the new generation clears the BIP-8 of the channel's lanes at C6.
      - registers and back_to_back runs
      - passed, run f01 (registers, back_to_back)
+
+Findings after the review
+-------------------------
+
+Writing the interface specification out in full, with every meeting of
+requests, turned up three cases that the review did not raise. They were
+found by reading the RTL against the specification. No testbench run covers
+them, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L1
+     - In FUNC_LINE with clk_pma stopped, clk_core is stopped too. If
+       ahb_hresetn withdraws a pending commit while clk_core has already
+       seen the request, the request is still held in clk_core's
+       synchronizer, and a calendar wrap in the first two cycles after
+       clk_pma returns applies the standby bank as it then stands, which is
+       the cleared bank (every channel off, clk_sys selected).
+     - minor
+     - none in the RTL. The interface specification states the outcome, and
+       software rewrites the bank before clk_pma returns or commits again
+       afterwards.
+     - none
+     - open
+   * - L2
+     - A datapath reset that asserts at the hclk edge on which the snapshot
+       copy loads can load a mix of old and cleared counter values, since
+       the held copy in clk_core is cleared asynchronously and loaded in hclk
+       without a synchronizer.
+     - minor
+     - none in the RTL. The interface specification states that such a
+       snapshot can hold a mix, and software takes a new one after a
+       datapath reset.
+     - none
+     - open
+   * - L3
+     - An entry sent without a credit is taken if a credit for its channel
+       returns in the same cycle or one of the next two, since the write side
+       compares against the synchronized credit pointer. The errors run
+       sends such an entry only away from a credit pulse in the same cycle,
+       so a pulse one or two cycles later would make the testbench expect a
+       drop that the RTL does not make.
+     - minor
+     - The interface specification states the exact rule. The testbench's
+       expectation is not changed.
+     - errors run, for the same-cycle case only
+     - open

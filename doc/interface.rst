@@ -247,7 +247,8 @@ output delay. Every port sees a BUFx2 driver and a 5 fF load.
      - scan_clk
      - 4.0 ns
      - 0 while scan_mode is low, in SHIFT the last register of chain i
-       on bit i
+       on bit i. The chains are stitched in the layout, so the RTL ties
+       scan_out to 0 in every mode.
 
 MAC interface
 -------------
@@ -266,12 +267,18 @@ of channel c, which the MAC may use in any later cycle. A deletion frees two
 entries, which come back in two separate cycles, and a channel never gets more
 than one credit per cycle. The block never returns a credit for an entry that
 it has not taken, so the MAC never holds more than eight credits for a
-channel. Entries of one channel are sent in the order in which they were
-taken.
+channel. mac_credit is 0 in every cycle in which mac_ready is low. Entries of
+one channel are sent in the order in which they were taken.
 
-An entry for a channel that already has eight entries outstanding is dropped.
-It is not counted and changes nothing. An entry for a disabled channel is
-stored and waits until the channel is enabled.
+An entry sent without a credit is an error of the MAC. It is taken exactly
+when mac_credit pulses for its channel in the cycle in which it is sent or in
+one of the next two cycles, because the block has then already freed the
+entry that the pulse returns. A taken entry is sent like any other and
+returns a credit of its own once it is freed. Otherwise the entry is
+dropped, is not counted and changes nothing.
+
+An entry for a disabled channel is stored and waits until the channel is
+enabled. Its credit comes back only after it has been sent.
 
 While INJECT bit 0 is set, every entry taken is stored with the parity of
 word 0 inverted, so that it is sent as an invalid word and counted as a parity
@@ -572,9 +579,10 @@ The calendar has 64 slots. A pass issues slots 0 to 63 of round 0, then of
 rounds 1 to 4, 320 slot-rounds in all, and then wraps. In round r, slot s
 serves its alternate channel when the alternate is valid and round mask bit
 r is set, otherwise its channel when that is valid, and otherwise nothing. A
-channel that is disabled in the active configuration counts as nothing. Each
-slot-round is one FIFO entry, and one that serves nothing reaches the port as
-a cycle with fec_valid low.
+channel that is disabled in the active configuration counts as nothing, and
+the slot-round then serves nothing even when the slot's other channel is
+enabled. Each slot-round is one FIFO entry, and one that serves nothing
+reaches the port as a cycle with fec_valid low.
 
 A commit is applied at the edge that ends the cycle in which slot 63 of
 round 4 issues, so slot 0 of round 0 uses the new configuration. The request
@@ -599,6 +607,35 @@ read address is presented in clk_pma cycle 0 is at the fec\_ port in cycle 8.
 An entry that arrives at a full FIFO is dropped and counted in OVERFLOW. Its
 slot still frees its entry and advances the channel's context, so the line
 loses those four blocks. Only a stopped clk_pma fills the FIFO.
+
+Clock switch
+------------
+
+A commit that changes clk_sel moves clk_core to the other clock. The calendar
+stops at the wrap at which the commit is applied, so slot 0 of round 0 does
+not issue until the switch has ended, and STATUS bit 1 shows the switch as
+pending from then until it ends. The slots already issued reach the fec\_ port
+in order, and fec_valid then stays low. Once the write side sees the FIFO
+empty, the multiplexer closes the gate of the old clock and then opens the
+gate of the new one. When clk_core runs on the new clock, STATUS bit 0 shows
+it, STATUS bit 1 falls, IRQ_STATUS bit 5 sets and the calendar resumes with
+slot 0 of round 0. STATUS bit 0 changes no later than bit 1 falls, so a read
+that finds bit 1 clear after a switch finds bit 0 at the new value. After a
+switch into FUNC_LINE, reading starts at two entries as given under Output
+timing, so every such switch gives the same latency.
+
+Both directions need clk_pma. A switch into FUNC_LINE waits for the FIFO to
+drain, and in FUNC_LINE clk_core is clk_pma itself, so with clk_pma stopped
+the switch stays pending with STATUS bit 1 set until clk_pma runs again.
+
+A switch is normally made with the group idle. Traffic that meets a switch
+is held, not lost. The MAC's entries are taken while it holds credits and
+wait in the buffers. While no slot issues, no entry is read, no credit is
+returned and no underrun is counted. Every channel keeps its context
+(scrambler state, in-packet flag, marker counter, lane pointer and deletion
+debt) and the BIP-8 of its lanes, so each lane's block stream continues
+after the switch where it stopped, and the waiting entries are sent in
+order. A packet that is open at the switch stays open across the gap.
 
 AHB-Lite slave
 --------------
@@ -644,102 +681,224 @@ Registers
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 14 12 42
+   :widths: 11 15 8 13 11 8 34
 
    * - address
-     - name
+     - register
+     - bits
+     - field
      - access
      - reset
-     - fields
+     - meaning
    * - 0x000
      - CTRL
+     - [0]
+     - clk_sel
      - RW standby
      - 0
-     - [0] clk_sel, 0 for clk_sys (FUNC_SYS), 1 for clk_pma (FUNC_LINE)
+     - 0 selects clk_sys (FUNC_SYS), 1 selects clk_pma (FUNC_LINE)
    * - 0x004
      - MARKER_PERIOD
+     - [14:0]
+     - period
      - RW standby
      - 16384
-     - [14:0] period P in blocks per lane. Only bits 14 to 0 of the write
-       are used. A value in them below 8 stores 8 and one above 16384 stores
-       16384, so 0x10005 stores 8.
+     - marker period P in blocks per lane. Bits 31 to 15 of the write
+       are not used. A value below 8 in bits 14 to 0 stores 8 and one
+       above 16384 stores 16384, so 0x10005 stores 8.
    * - 0x008
      - COMMIT
+     - [0]
+     - commit
      - W1, R
      - 0
-     - [0] write 1 to request a commit, reads 1 while the request or its
-       acknowledge is pending
+     - 1 while the commit request or its acknowledge is pending
    * - 0x00C
      - SNAPSHOT
+     - [0]
+     - snapshot
      - W1, R
      - 0
-     - [0] write 1 to request a snapshot, reads 1 while the request or its
-       acknowledge is pending
+     - 1 while the snapshot request or its acknowledge is pending
    * - 0x010
      - STATUS
+     - [0]
+     - clk_pma selected
      - RO
      - 0
-     - [0] clk_pma selected, [1] clock switch pending, [2] datapath ready
+     - clk_core runs on clk_pma
+   * -
+     -
+     - [1]
+     - switch pending
+     - RO
+     - 0
+     - a clock switch is pending
+   * -
+     -
+     - [2]
+     - datapath ready
+     - RO
+     - 0
+     - every datapath domain is out of reset
    * - 0x014
      - IRQ_STATUS
+     - [5:0]
+     - causes
      - W1C
      - 0
-     - [0] commit done, [1] snapshot done, [2] underrun, [3] parity error,
-       [4] FIFO overflow, [5] clock switch done
+     - bit i set when cause i has occurred, as listed under Interrupts
    * - 0x018
      - IRQ_ENABLE
+     - [5:0]
+     - enables
      - RW
      - 0
-     - [5:0] as IRQ_STATUS
+     - bit i passes cause i to ahb_irq
    * - 0x01C
      - INJECT
+     - [0]
+     - inject
      - RW
      - 0
-     - [0] invert the parity of word 0 of every entry taken while set
+     - invert the parity of word 0 of every entry taken while set
    * - 0x040 + 4c
      - CHANNEL[c], c = 0 to 15
+     - [0]
+     - enable
      - RW standby
      - 0
-     - [0] enable, [2:1] type, [13:8] first lane
+     - channel c is served
+   * -
+     -
+     - [2:1]
+     - type
+     - RW standby
+     - 0
+     - channel type, as given below
+   * -
+     -
+     - [13:8]
+     - first lane
+     - RW standby
+     - 0
+     - first global lane F
    * - 0x100 + 4s
      - CALENDAR[s], s = 0 to 63
+     - [3:0]
+     - channel
      - RW standby
      - 0
-     - [3:0] channel, [4] channel valid, [11:8] alternate, [12] alternate
-       valid, [20:16] round mask
+     - channel of slot s
+   * -
+     -
+     - [4]
+     - channel valid
+     - RW standby
+     - 0
+     - the channel field names a channel
+   * -
+     -
+     - [11:8]
+     - alternate
+     - RW standby
+     - 0
+     - alternate channel of slot s
+   * -
+     -
+     - [12]
+     - alternate valid
+     - RW standby
+     - 0
+     - the alternate field names a channel
+   * -
+     -
+     - [20:16]
+     - round mask
+     - RW standby
+     - 0
+     - bit r set serves the alternate in round r
    * - 0x200 + 4c
      - UNDERRUN[c]
+     - [15:0]
+     - count
      - RO snapshot
      - 0
-     - [15:0] underrun slots of channel c
+     - underrun slots of channel c
    * - 0x240 + 4c
      - PARITY[c]
+     - [15:0]
+     - count
      - RO snapshot
      - 0
-     - [15:0] entries of channel c with a parity error
+     - entries of channel c with a parity error
    * - 0x280
      - OVERFLOW
+     - [15:0]
+     - count
      - RO snapshot
      - 0
-     - [15:0] entries dropped at a full FIFO
+     - entries dropped at a full FIFO
    * - 0x284
      - FIFO_FILL
+     - [3:0]
+     - lowest
      - RO snapshot
      - 0
-     - [3:0] lowest and [11:8] highest FIFO occupancy seen by the write side
-       since the previous snapshot copy, or since the second clk_core cycle
-       after a datapath reset
+     - lowest FIFO occupancy seen by the write side since the previous
+       snapshot copy, or since the second clk_core cycle after a
+       datapath reset
+   * -
+     -
+     - [11:8]
+     - highest
+     - RO snapshot
+     - 0
+     - highest FIFO occupancy over the same time
+
+Every bit that the table does not list reads 0 and ignores writes. The reset
+column gives the value after ahb_hresetn, which the standby fields take at
+the delayed clear given under AHB-Lite slave. The access types behave as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - access
+     - behaviour
+   * - RW standby
+     - Read and write. The field is held in the standby bank and acts when a
+       commit copies it into the active configuration. A write during a
+       commit gets the ERROR response, as given under Commit.
+   * - RW
+     - Read and write. The field acts at once.
+   * - W1, R
+     - A write of 1 makes a request, and a write of 0 does nothing. The
+       field reads 1 while the request is pending.
+   * - W1C
+     - A write of 1 clears the bit, and a write of 0 leaves it.
+   * - RO
+     - Read only. A write gets OKAY and is ignored.
+   * - RO snapshot
+     - Read only, as RO. The field returns the held copy loaded by the last
+       snapshot.
 
 Channel types are 0 for 10GBASE-R (1 lane), 1 for 25GBASE-R (1 lane), 2 for
 40GBASE-R (4 lanes) and 3 for 100GBASE-R (20 lanes). Software keeps the lanes
-of enabled channels disjoint and F+L at most 40.
+of enabled channels disjoint and F+L at most 40. The block checks neither
+rule. Two enabled channels with a lane in common both send blocks on it.
+Every block that either sends on the lane adds into its BIP-8, and a marker
+of either restarts it. Lane numbers are computed modulo 64, and a lane above
+39 has no BIP-8 accumulator, so its markers carry BIP3 8'h00 and BIP7
+8'hFF.
 
 Standby registers are copied into the active configuration by a commit. The
-active configuration resets to the standby reset values. INJECT and the
-interrupt registers act at once. The counters behind the snapshot registers
-are 16 bits, saturate at 16'hFFFF and are cleared only by a datapath reset.
-The snapshot registers themselves keep the last copy through a datapath reset
-and read 0 after ahb_hresetn until the next snapshot.
+active configuration resets to the standby reset values. The counters behind
+the snapshot registers are 16 bits, saturate at 16'hFFFF and are cleared only
+by a datapath reset. The snapshot registers themselves keep the last copy
+through a datapath reset and read 0 after ahb_hresetn until the next
+snapshot.
 
 STATUS is the datapath's state seen through two-stage hclk synchronizers.
 ahb_hresetn clears them, so STATUS reads 0 until the second hclk edge after
@@ -767,8 +926,10 @@ time is ignored, standby writes get OKAY, and no commit-done cause follows.
 
 A commit that changes a channel's enable, type or first lane restarts that
 channel from the initial context. A commit that changes clk_sel starts a
-clock switch, during which STATUS bit 1 is high. When the multiplexer has
-switched, STATUS bit 0 shows the new clock and IRQ_STATUS bit 5 sets.
+clock switch, as given under Clock switch.
+
+Writes to the other registers during a commit, and every read, get OKAY.
+A read of a standby register then returns the bank that is being committed.
 
 A commit that changes the marker period and leaves a multi-lane channel
 running keeps that channel's marker counter, which then wraps as given under
@@ -782,9 +943,12 @@ the FIFO fill range into a held copy and restarts the range from the current
 fill. The registers that reads return load the held copy at the hclk edge at
 which the request drops. SNAPSHOT reads 0 only after that, once the
 acknowledge has fallen, and IRQ_STATUS bit 1 sets at the end of the first
-cycle in which it reads 0. Every read after SNAPSHOT returns 0 therefore sees
-the new copy. The snapshot-done cause is set only for a request made since
-the last ahb_hresetn.
+cycle in which it reads 0. A read whose data phase comes before that edge
+returns the previous copy, and every read after SNAPSHOT returns 0 sees the
+new copy. The snapshot-done cause is set only for a request made since the
+last ahb_hresetn. After ahb_hresetn has withdrawn a request, SNAPSHOT can
+still read 1 until the datapath drops its acknowledge, and a write of 1 to
+SNAPSHOT in that time is ignored.
 
 Interrupts
 ~~~~~~~~~~
@@ -834,6 +998,13 @@ the event counters and of the acknowledges keep their state through it.
 Requests that meet
 ------------------
 
+The tables give the outcome wherever two requests can meet on one register
+or resource, or state that their order is free. Where the order is free, a
+checker must accept every outcome that the table lists.
+
+Register accesses and handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -843,8 +1014,25 @@ Requests that meet
    * - write to a standby register from the transfer after a COMMIT write of
        1 until IRQ_STATUS bit 0 sets
      - ERROR response, nothing changes
-   * - write of 1 to COMMIT or SNAPSHOT while the same request is pending
+   * - write to any other register, or a read, during a commit
+     - OKAY, acts as usual
+   * - write of 1 to COMMIT or SNAPSHOT while it reads 1
      - OKAY, ignored
+   * - W1C write and a new event of the same cause in one hclk cycle
+     - the cause stays set
+   * - snapshot requested during a commit, or a commit during a snapshot
+     - The order is free. The two handshakes are independent, and a commit
+       changes no counter. IRQ_STATUS bits 0 and 1 set in the order in which
+       the two handshakes end.
+   * - snapshot copy and a counter update in the same clk_core cycle
+     - the copy holds the value before the update, and the event shows in the
+       next snapshot
+   * - snapshot during a clock switch
+     - The order is free. clk_core takes the copy before or after the
+       multiplexer switches, and the fill range that it starts then covers
+       the rest of the switch.
+   * - counter at 16'hFFFF and another event
+     - the counter stays at 16'hFFFF
    * - commit request reaching clk_core in the cycle of a calendar wrap
      - The order is free. The commit is applied at this wrap or the next, and
        the standby bank cannot change in between.
@@ -859,52 +1047,118 @@ Requests that meet
        the new configuration.
    * - commit that leaves a channel's enable, type and first lane as they were
      - the channel's context and BIP-8 continue
-   * - snapshot copy and a counter update in the same clk_core cycle
-     - the copy holds the value before the update, and the event shows in the
-       next snapshot
-   * - W1C write and a new event of the same cause in one hclk cycle
-     - the cause stays set
-   * - ahb_hresetn while a commit is pending
-     - The request is withdrawn at once. The order is free, so the commit is
-       applied at a wrap with the bank as written before the reset, or not at
-       all. It is never applied with the cleared bank. No commit-done cause is
-       set. COMMIT can read 1 until the datapath drops its acknowledge, and a
-       write of 1 to COMMIT is ignored until then, so software waits for
-       COMMIT to read 0 and commits again.
-   * - ahb_hresetn while a snapshot is pending
-     - The request is withdrawn, and the snapshot registers read 0 until the
-       next snapshot. clk_core may already have taken its copy and restarted
-       the fill range, so the next FIFO_FILL covers only the time after
-       that.
+   * - commit that changes MARKER_PERIOD with a multi-lane channel running
+     - the channel keeps its marker counter, which wraps at the new period
+       as given under Marker timing
+   * - INJECT changed, or cleared by ahb_hresetn, while entries are taken
+     - The order is free for entries taken within the synchronizer delay of
+       the change, which may be stored either way.
+   * - commit or snapshot requested while clk_core has no clock (clk_pma
+       stopped in FUNC_LINE or in a switch into it)
+     - The request stays pending and completes once clk_pma runs again.
+       Until then COMMIT or SNAPSHOT reads 1, and after a COMMIT write every
+       standby write gets ERROR.
+
+Resets that meet a request
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ahb_hresetn during a transfer
+     - The transfer is abandoned. A write whose data phase has not ended at
+       the assertion changes nothing, and the ahb\_ outputs take their reset
+       values at once.
    * - transfer whose address phase ends before the standby bank is cleared
        after ahb_hresetn
      - held with ahb_hreadyout low until the clear, at most two wait states,
        then completed against the cleared bank
+   * - ahb_hresetn while a commit is pending
+     - The request is withdrawn at once, and no commit-done cause is set.
+       While clk_core runs the order is free, so the commit is applied at a
+       wrap with the bank as written before the reset, or not at all. It is
+       then never applied with the cleared bank. COMMIT can read 1 until the
+       datapath drops its acknowledge, and a write of 1 to COMMIT is ignored
+       until then, so software waits for COMMIT to read 0 and commits again.
+       If clk_core is stopped at the assertion, as in FUNC_LINE with clk_pma
+       stopped, and has already seen the request, it still sees it in its
+       first two cycles after the clock returns. A wrap in either cycle
+       applies the commit with the standby bank as it stands then. That is
+       the cleared bank, which disables every channel, sets the marker
+       period to 16384 and selects clk_sys, unless software has written the
+       bank since.
+   * - ahb_hresetn while a snapshot is pending
+     - The request is withdrawn, no snapshot-done cause is set, and the
+       snapshot registers read 0 until the next snapshot. clk_core may still
+       take its copy and restart the fill range, so the next FIFO_FILL covers
+       only the time after that. SNAPSHOT can read 1 until the datapath drops
+       its acknowledge.
+   * - ahb_hresetn during a clock switch
+     - The switch goes on, since the active configuration is untouched.
+       IRQ_STATUS bit 5 sets when the switch ends if it is still pending at
+       the first hclk edge after the release, and otherwise stays clear. For
+       a switch that ends at that edge the order is free.
    * - datapath reset while a commit is pending
-     - The order is free. If clk_core had not acknowledged the request, the
-       commit is applied at the first wrap after the reset. If it had, the
-       commit completed and the reset then cleared the active configuration.
-       Software therefore commits again once STATUS bit 2 is set.
+     - The order is free. If hclk had not yet seen the acknowledge at the
+       assertion, the request is still raised, and the commit is applied at
+       the first wrap after clk_core leaves reset, even when it was also
+       applied just before the reset. Otherwise the commit completes and the
+       reset leaves the active configuration at its reset value. IRQ_STATUS
+       bit 0 sets in both cases, and software commits again once STATUS
+       bit 2 is set.
    * - datapath reset while a snapshot is pending
      - The order is free. The snapshot completes and returns either the
-       values from before the reset or the cleared counters.
+       values from before the reset or the counters and fill range as the
+       reset leaves them, counted from the release when clk_core takes its
+       copy after it. A reset that asserts at the hclk edge that loads the
+       copy can leave each bit of the copy at either value.
    * - datapath reset while a clock switch is pending
-     - The switch is abandoned with clk_core on clk_sys. STATUS bit 1 falls
-       and IRQ_STATUS bit 5 sets.
-   * - commit that changes MARKER_PERIOD with a multi-lane channel running
-     - the channel keeps its marker counter, which wraps at the new period
-       as given under Marker timing
-   * - MAC entry for a channel with eight entries outstanding
-     - dropped, not counted
+     - The switch is abandoned with clk_core on clk_sys, and the reset
+       returns clk_sel to 0, so no switch follows. STATUS bit 1 falls, which
+       sets IRQ_STATUS bit 5 as given under Interrupts.
+   * - datapath reset while credits are returned
+     - mac_credit and mac_ready fall together, as given under Resets. Credits
+       pulsed before then need no accounting, because the MAC holds exactly
+       eight credits for every channel when mac_ready rises again.
+       ahb_hresetn does not affect credit return.
+   * - commit or snapshot requested while the datapath is in reset
+     - The request waits. A commit is applied at the first wrap after
+       clk_core leaves reset, and a snapshot copies the counters as they
+       stand then. Until then COMMIT or SNAPSHOT reads 1, and after a COMMIT
+       write every standby write gets ERROR. With clk_pma stopped the
+       datapath stays in reset, so the request waits until clk_pma runs. A
+       request that ahb_hresetn withdraws in the meantime is never applied.
+   * - rst_sys_n and rst_pma_n both asserted
+     - Each domain enters reset at the first assertion that reaches it and
+       leaves reset as given under Resets for the later release.
+
+Traffic
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - MAC entry sent without a credit
+     - taken or dropped, as given under MAC interface
    * - MAC entry for a disabled channel
      - stored, sent once the channel is enabled
    * - entry arriving at a full FIFO
      - dropped, OVERFLOW counts it, IRQ_STATUS bit 4 sets
-   * - INJECT changed while entries are taken
-     - entries taken within the synchronizer delay of the change may be
-       stored either way, the order is free
-   * - counter at 16'hFFFF and another event
-     - the counter stays at 16'hFFFF
+   * - traffic during a clock switch
+     - held in the buffers and sent after the switch, as given under Clock
+       switch
+   * - all-idle entries while deletion debt is owed
+     - The order is free. Any all-idle entry may be deleted, as given under
+       Idle deletion.
+   * - two enabled channels with a lane in common
+     - both send on the lane, and its BIP-8 takes the blocks of both, as
+       given under Registers
 
 Resets
 ------
@@ -919,10 +1173,16 @@ and clk_pma logic each enter reset at once with their own port reset, and at
 the second edge of their own clock after the other port reset falls. After
 the release, each of them leaves reset at the second edge of its own clock
 when the reset was its own, and at the fourth edge when it was the other
-port's. The clk_core logic leaves reset only after both have, and mac_ready
-rises after that. With clk_pma stopped, mac_ready therefore stays low until
-clk_pma runs. The number of cycles from release to mac_ready is not specified,
-so the MAC waits for mac_ready.
+port's. When both port resets are asserted, each domain leaves reset as
+given for the later release. The clk_core logic leaves reset only after the
+clk_sys and clk_pma logic have, and mac_ready rises after that. With clk_pma
+stopped, mac_ready therefore stays low until clk_pma runs.
+
+After a datapath reset clk_core runs on clk_sys. mac_ready rises no earlier
+than the eighth clk_sys edge after the clk_sys logic leaves reset, and no
+earlier than the seventh clk_sys edge after the first clk_pma edge that
+follows the release of the clk_pma logic. The exact count depends on a
+crossing, so the MAC waits for mac_ready.
 
 .. list-table::
    :header-rows: 1
@@ -951,8 +1211,8 @@ so the MAC waits for mac_ready.
      - 0 at once, asynchronously
      - unaffected
    * - ahb\_ outputs
-     - unaffected, STATUS bit 2 reads 0 during the reset, and ahb_irq can rise
-       for the causes given under Interrupts
+     - Unaffected. STATUS reads 0 during the reset, and ahb_irq can rise for
+       the causes given under Interrupts.
      - as for rst_sys_n
      - ahb_hrdata 0, ahb_hreadyout 1, ahb_hresp 0 and ahb_irq 0 at once
    * - configuration
@@ -963,19 +1223,29 @@ so the MAC waits for mac_ready.
        once, and the snapshot registers read 0. The standby bank is cleared
        at the third hclk edge after ahb_hresetn is first sampled low. STATUS
        reads 0 until the second hclk edge after the release. The active
-       configuration and traffic are untouched.
+       configuration and traffic are untouched, except for a pending commit
+       while clk_core is stopped, as given under Requests that meet.
    * - counters and buffers
      - Buffers emptied. Counters, FIFO fill range, BIP-8 and context-valid
        bits cleared. The snapshot registers keep the last copy.
      - as for rst_sys_n
      - unaffected
+   * - commit, snapshot and clock switch
+     - A pending commit or snapshot completes or is served again after the
+       reset, and a clock switch is abandoned, as given under Requests that
+       meet.
+     - as for rst_sys_n
+     - A pending commit or snapshot is withdrawn, and a clock switch goes
+       on, as given under Requests that meet.
    * - scan\_ ports
      - unaffected
      - unaffected
      - unaffected
    * - first access after
-     - The MAC's first entry is taken in the first cycle with mac_ready high.
-       fec_valid stays low until software commits a configuration.
+     - An entry presented in the first cycle with mac_ready high is taken.
+       fec_valid stays low until software commits a configuration. AHB
+       transfers are served as usual in every cycle, and a commit made before
+       clk_core leaves reset waits for it.
      - as for rst_sys_n
      - An address phase is taken in the first hclk cycle after the release,
        with the wait states given under AHB-Lite slave.

@@ -431,8 +431,8 @@ included, and in SHIFT only scan_clk exists.
 Test multiplexers
 ~~~~~~~~~~~~~~~~~
 
-Each clock root has a test multiplexer next to its port that selects
-scan_clk when scan_mode is high. The kit has no two-input multiplexer cell,
+Each clock root has a test multiplexer that selects scan_clk when scan_mode
+is high. The kit has no two-input multiplexer cell,
 so each is an INVx2 on scan_mode and an AO22x2, instantiated in the RTL so
 that synthesis keeps the clock path as drawn and the constraints can reach
 its pins by name. The AO22x2 is an SLVT cell, because it adds to the
@@ -492,6 +492,36 @@ registered, so a commit that changes the select at a wrap already holds
 slot 0 of round 0 in the next cycle. The pipeline counts as empty when no
 issued slot is in C1 to C7, and the FIFO as drained when the write side sees
 it empty.
+
+Clock trees
+~~~~~~~~~~~
+
+Each root gets its own tree of SLVT BUFx12 buffers, in clusters of at most 30
+sinks within 40 um. The tree builder estimates clock wires on M5, where they
+are routed. The glitch-free multiplexer is moved to the core's centre before
+the build, so that clk_core's tree starts there, and its two gates take
+their clock straight from the test multiplexers.
+
+The register files' clock pins are held off the nets while the trees are
+built, since the builder would put all of them on one macro tree that
+arrives well before the flops. Each pin then gets a leaf buffer of its own,
+driven from the net that feeds the nearest leaf buffer, so that it arrives
+with the leaves, and placed beside the pin outside the macro's halo. A pin
+loads 25 fF, as much as a leaf of 30 flops, and one that shared a leaf with
+flops gave that leaf 84 ps of slew at the typical corner (run r09).
+
+The builder pads the clk_sys and clk_pma register trees with delay buffers up
+to its estimate of clk_core's latency. The flow then removes buffers from the
+end of each pad until the partner's registers arrive about 45 ps before
+clk_core's on average, at the slow corner and in the mode in which the two
+are synchronous. The pad is also on scan_clk's way to those registers in
+SHIFT, so a shorter pad keeps the scan_clk insertion down, while the
+crossing skew stays well inside 80 ps.
+
+hclk and scan_clk enter on the south edge below the core's centre. The
+builder gives scan_clk two levels of buffers placed near the test
+multiplexers, which leaves the port to drive the wire up from the edge, so
+the flow replaces them with one buffer beside the port.
 
 Resets and crossings
 --------------------
@@ -867,28 +897,78 @@ Power grid
    * - M5
      - straps across the core and the macros' M4 supply bars
      - 0.12
-     - 5.4
+     - 2.16
    * - M6
      - straps across the core
      - 0.288
-     - 5.4
+     - 4.32
    * - M7
      - straps that are the block's supply pins
      - 0.544
-     - 10.8
+     - 5.4
 
-The macros get their own grid region with a 2 um halo, in which the M5 straps
-join their M4 supply bars. The V6 vias between M6 and M7 use a cut pitch of
-0.34 by 0.08 um, because at the default pitch they stand closer than the
-kit's rule allows. The top's M8 and M9 form its own grid and join the M7
+The pitch is that of one VDD and one VSS strap. The grid is sized for the
+register files, which draw most of the current in the smallest area. A
+buffer macro draws about 7.0 mW and a context macro 6.3 mW (run r09), which
+is the Liberty internal power of the kit's register-file view at the
+workload's activity plus the specification's 1.5 or 0.8 mW. That is 10 mA
+and 9 mA at 0.7 V, against a budget of 21 mV per rail. The current enters a
+macro's M4 bars only where an M5 strap crosses them, through a two-cut V4
+via, and reaches M6 through two-cut V5 vias and M7 through six-cut V6 vias.
+Sign-off counts 11.8 ohm a cut for V4 and V5 and 8.2 ohm for V6, and 0.463,
+0.380 and 0.401 ohm a square for M5, M6 and M7.
+
+A context macro is 6.08 um wide and 16.8 um tall, with 11 bars of each net.
+The cuts that carry its current, and their drop at 9 mA, follow from the
+pitches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - path
+     - M5 5.4, M6 5.4, M7 10.8 um (run r09)
+     - M5 2.16, M6 4.32, M7 5.4 um
+   * - V4, bars to M5
+     - 1.1 straps x 11 bars x 2 = 24 cuts, 0.49 ohm, 4.4 mV
+     - 2.8 straps x 11 bars x 2 = 62 cuts, 0.19 ohm, 1.7 mV
+   * - V5, M5 to M6
+     - 1.1 x 3.1 crossings x 2 = 7 cuts, 1.7 ohm, 15.6 mV
+     - 2.8 x 3.9 crossings x 2 = 22 cuts, 0.54 ohm, 4.8 mV
+   * - M6 to M7
+     - a strap of each net within 5.4 um of any point
+     - a strap of each net within 2.7 um of any point
+
+The vias under the macro set the M5 and M6 pitches. Above them the current
+runs on M7 to the top's M8 straps, which cross it every 25 um, so a point
+can be 12.5 um from its feed. One M7 strap is 0.74 ohm an um, so halving the
+M7 pitch halves the current that each strap carries to its feeds. The
+block's own signals use little M7 (1,100 um of wire in run r09), which leaves
+the tracks for it.
+
+Before the rebuild the grid was judged on the placement of run r07 with the
+instance power of run r09, with OpenROAD's static analysis fed at the same
+M7 points as sign-off. It gave 1.59% on VDD and 2.11% on VSS, where the old
+grid read 4.38% on VDD in the same setup (sign-off: 4.41%). The figure of
+the routed block is in the run records.
+
+The straps cost routing tracks. An M5 strap with its spacing takes four of
+45 M5 tracks in each 2.16 um, so the pair takes 18%. An M6 pair takes 12 of
+67 tracks in each 4.32 um, also 18%, and an M7 pair about 22 of 84 tracks in
+each 5.4 um.
+
+The macros get their own grid region with a 2 um halo, in which the M5
+straps join their M4 supply bars. The V6 vias between M6 and M7 use a cut
+pitch of 0.34 by 0.08 um, because at the default pitch they stand closer than
+the kit's rule allows. The top's M8 and M9 form its own grid and join the M7
 straps where they cross, and those crossings are where the IR analysis feeds
 the block. Signals route on M1 to M7.
 
 One M7 track in three is left free for the top's buses that cross the group.
-Each reserved track gets a routing obstruction one wire wide, which the LEF
-abstract also carries. A reserved track that a supply strap covers, or
-crowds within the spacing rule, stays with the strap, so somewhat fewer than
-one track in three is reserved.
+Every third track, counted over all of them, gets a routing obstruction one
+wire wide, which the LEF abstract also carries. Where a supply strap covers
+or crowds a track whose turn it is, the next free track takes the turn, so
+exactly a third of the tracks are reserved (645 of 1,935).
 
 The static drop limit is 3% of the supply per rail, with each 128x64 macro
 counted at 1.5 mW and each 32x46 macro at 0.8 mW (9.1 mW for the seven). This
@@ -1185,3 +1265,9 @@ register writes. The self-checking top-level testbench has these runs.
 Every run also checks that mac_ready rises no sooner than 8 clk_sys edges
 after the clk_sys domain leaves reset and 7 after the clk_pma domain's done
 flag, as the reset chain gives.
+
+The RTL's assertions (pointer steps, handshakes, context and lane ranges)
+are held off until their reset has been seen low once, so the runs can start
+from random values (Verilator's ``+verilator+rand+reset+2``). The resets of
+the testbench start high and fall at time 0, so that every asynchronous
+reset sees an edge.

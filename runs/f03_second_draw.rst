@@ -88,5 +88,6 @@ What failed or was not checked
 The bench fails at time 0 under ``+verilator+rand+reset+2`` on the RTL,
 with an assertion in pcs_mac_in before reset has acted. The f02 testbench
 fails the same way, and signoff does not use that option, but it is a
-weakness of the assertion. The specification's verification table was not
-brought up to date with these additions.
+weakness of the assertion (run f04 holds the assertions off until reset).
+The specification's verification table was not brought up to date with
+these additions in this run; commit 4fc8a32 did that.

@@ -1,0 +1,69 @@
+=========================================
+f04: the testbench from random initial values
+=========================================
+
+Verilator's ``+verilator+rand+reset+2`` starts every variable at a random
+value. On the RTL of bd786d6 every run of the testbench failed at time 0:
+
+.. code-block:: none
+
+   test back_to_back, clk_sys period 1000 ps
+   [0] %Error: pcs_mac_in.sv:180: Assertion failed in pcs_tx_tb.dut.u_mac_in.g_check[0]: 'assert' failed.
+
+The assertions are disabled while their reset is low, but a reset that
+comes from a synchronizer starts at a random value, which can be high, and
+the pointers that the assertions compare hold random values until the first
+clock edge that sees the reset. Each module with assertions now has a
+``checks_armed`` flag that an initial block clears and the first clock edge
+with its reset low sets, and every assertion is disabled until it is set.
+Once pcs_mac_in's checks were held off, the same failure came from
+pcs_out_fifo, so all nine modules with assertions got the flag. Synthesis
+reads the RTL with assertions ignored, and the flag has no other reader.
+
+With the assertions held off, the registers run still failed:
+
+.. code-block:: none
+
+   BENCH FAIL at 285100 ps (registers): register 0x200 reads 00007575, expected 00000000 (mask ffffffff)
+
+UNDERRUN[0] reads the held snapshot copy, whose registers are clocked by a
+clock gate that has not opened yet and are cleared by ahb_hresetn. The
+testbench declared its three resets low from time 0, so an asynchronous
+reset never saw a falling edge, and Verilator, which evaluates the reset
+of an ``always_ff`` block on its edge, never cleared those registers. A
+four-state simulator sees the same reset fall from X. The testbench's
+resets now start high, and power-up drives them low at time 0, as before.
+
+Results
+-------
+
+Eleven runs with ``+verilator+rand+reset+2``, on the bench that
+``signoff run signoff/pcs_tx.toml --only lock,design,bench`` built from the
+working tree of commit 0d478d0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verilator seed
+     - before
+     - after
+   * - 1
+     - 11 of 11 fail at time 0
+     - 11 of 11 pass
+   * - 2
+     - not run
+     - 11 of 11 pass
+   * - 3
+     - not run
+     - 11 of 11 fail at 41 ns (see below)
+
+The same signoff run passed lock, design and bench with the default
+initial values, and gives the same figures as before (200 Gb/s, FIFO fill
+4 to 5, FUNC_LINE latency 8 cycles).
+
+What failed or was not checked
+------------------------------
+
+With seed 3 every run fails 41 ns after power-up, before any traffic, on
+``bip_lanes_within_channel`` in pcs_lane_stage. This failure stays in as a
+listed miss.
