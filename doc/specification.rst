@@ -1270,4 +1270,6 @@ The RTL's assertions (pointer steps, handshakes, context and lane ranges)
 are held off until their reset has been seen low once, so the runs can start
 from random values (Verilator's ``+verilator+rand+reset+2``). The resets of
 the testbench start high and fall at time 0, so that every asynchronous
-reset sees an edge.
+port reset sees an edge. A reset that comes out of a synchronizer can still
+start low without an edge, and from some random starts a register behind a
+closed clock gate then keeps its random value (run f04).

@@ -1,6 +1,6 @@
-=========================================
+=============================================
 f04: the testbench from random initial values
-=========================================
+=============================================
 
 Verilator's ``+verilator+rand+reset+2`` starts every variable at a random
 value. On the RTL of bd786d6 every run of the testbench failed at time 0:
@@ -39,7 +39,7 @@ Results
 
 Eleven runs with ``+verilator+rand+reset+2``, on the bench that
 ``signoff run signoff/pcs_tx.toml --only lock,design,bench`` built from the
-working tree of commit 0d478d0:
+working tree that became commit 280f449:
 
 .. list-table::
    :header-rows: 1
@@ -66,4 +66,26 @@ What failed or was not checked
 
 With seed 3 every run fails 41 ns after power-up, before any traffic, on
 ``bip_lanes_within_channel`` in pcs_lane_stage. This failure stays in as a
-listed miss.
+listed miss. Probes in a private copy of the RTL give the cause:
+
+#. The flop behind the clk_core reset (u_reset_ctrl.u_core_reset.stage_last)
+   starts at 0, so the reset is low before power-up drives the ports low,
+   and no process on its falling edge ever runs.
+#. Flops on the plain clk_core still take their reset branch at each clock
+   edge. The active configuration bank in pcs_config_active is clocked by a
+   gate that only the apply pulse opens, so it keeps its random contents.
+#. When the reset rises at 32 ns, calendar entry 0x7db3 names channel 3,
+   which the random bank holds as an enabled 100GBASE-R channel at first
+   lane 42. The slot reaches C6 at 41 ns with lanes 42 to 45, and the
+   assertion rejects lanes above 39.
+
+On silicon the clear is level-sensitive, and the specification clears the
+active configuration on every datapath reset, so no channel is served
+before a commit. This is Verilator's edge-evaluated asynchronous reset,
+which the bench's port resets no longer hit but a synchronized reset still
+can. Over seeds 1 to 20, a seed passes exactly when that flop starts at 1
+(8 pass, 12 fail). Starting scan_mode high in the testbench, which holds
+every internal reset inactive, and dropping it with the port resets at
+0.05 ns passed seeds 1 to 60 in a private copy. It was not applied in this
+run, because the whole sign-off run of r11 was about to read the
+testbench.
