@@ -5,7 +5,7 @@ f04: the testbench from random initial values
 Verilator's ``+verilator+rand+reset+2`` starts every variable at a random
 value. On the RTL of bd786d6 every run of the testbench failed at time 0:
 
-.. code-block:: none
+::
 
    test back_to_back, clk_sys period 1000 ps
    [0] %Error: pcs_mac_in.sv:180: Assertion failed in pcs_tx_tb.dut.u_mac_in.g_check[0]: 'assert' failed.
@@ -22,7 +22,7 @@ reads the RTL with assertions ignored, and the flag has no other reader.
 
 With the assertions held off, the registers run still failed:
 
-.. code-block:: none
+::
 
    BENCH FAIL at 285100 ps (registers): register 0x200 reads 00007575, expected 00000000 (mask ffffffff)
 
