@@ -8,6 +8,54 @@ off as routed GDS, a LEF abstract, a netlist with extracted parasitics, and
 constraints and timing models for each mode. These notes give what the top
 level must provide and what it can rely on.
 
+Delivered views
+---------------
+
+``make views`` builds every view from the routed database into
+build/flow/views. The LEF abstract and the six timing models are also kept
+in views/ of the repository, and sign-off compares them with the rebuilt
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents and use
+   * - pcs_tx.gds
+     - routed layout, M1 to M7. The register files are empty cells in it,
+       since the kit has no layout for them, and the top's stream-out must
+       merge their layout
+   * - pcs_tx.lef
+     - outline, every signal pin on its layer and side, the M7 supply pins,
+       and obstructions on M1 to M7 that leave open only the reserved M7
+       tracks, for placement and routing at the top
+   * - pcs_tx_func_sys_slow.lib, pcs_tx_func_sys_fast.lib,
+       pcs_tx_func_line_slow.lib, pcs_tx_func_line_fast.lib,
+       pcs_tx_shift_slow.lib, pcs_tx_shift_fast.lib
+     - timing models of each mode at the slow (SS) and fast (FF) corner,
+       for timing the top with the block as a cell
+   * - pcs_tx.v, pcs_tx_physical.v
+     - final netlist without and with the physical cells (taps, fill, decap)
+       and supply pins, for flat timing and for LVS at the top
+   * - pcs_tx_slow.spef, pcs_tx_fast.spef
+     - extracted parasitics of the final netlist for flat timing. The kit's
+       extraction rules have one model, so both files hold the same values
+   * - pcs_tx_func_sys.sdc, pcs_tx_func_line.sdc, pcs_tx_shift.sdc
+     - the sign-off constraints of each mode, for flat timing
+
+Each timing model is written in a session with one corner loaded, from the
+mode's constraints without port driving cells, so the top's own drivers are
+not counted twice and the fast model keeps the fast clock-to-output. The
+port arcs count from the block's clock ports, with the insertion delay
+inside. The constraint files source the sign-off tool's sdc.tcl, which
+provides at_mean_arrival, the mean clock arrival at a port's registers,
+against which the port budgets are set.
+
+The register files have only a typical timing view, timed with a 10% derate
+at both corners, and an estimated power, so figures that depend on them are
+estimates.
+
 Clocks
 ------
 
@@ -38,11 +86,59 @@ Clocks
      - tester, in SHIFT only
 
 clk_core is made inside the block by a glitch-free multiplexer and never
-leaves it. Insertion delay inside the block is at most 350 ps for each port
-clock and 420 ps for clk_core, and the timing models carry the actual
-figures. The block's port registers are timed against the mean clock arrival
-at those registers, so the top balances its own registers at the mac\_,
-fec\_ and ahb\_ boundaries to the latencies that the models give.
+leaves it. Each port clock enters through a test multiplexer, and the trees
+are built inside the block, so the top delivers each clock to its pin only.
+The figures below are the routed block's at the slow corner (run r11, the
+flow's extracted parasitics), taken as the mean of the early and late
+arrival of the active edge at each register and register-file clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 14 40
+
+   * - mode
+     - clock
+     - insertion (ps)
+     - skew (ps)
+     - root
+   * - FUNC_SYS
+     - clk_core
+     - 329.2
+     - 23.9
+     - clk_sys port, through the glitch-free multiplexer
+   * - FUNC_LINE
+     - clk_core
+     - 337.6
+     - 23.9
+     - clk_pma port, through the glitch-free multiplexer
+   * - both
+     - clk_sys
+     - 317.7
+     - 31.3
+     - clk_sys port
+   * - both
+     - clk_pma
+     - 311.8
+     - 29.3
+     - clk_pma port
+   * - both
+     - hclk
+     - 328.6
+     - 34.5
+     - hclk port
+   * - SHIFT
+     - scan_clk
+     - 347.5
+     - 57.9
+     - scan_clk port, every register
+
+The skew between clk_core and its synchronous partner over the registers
+that a timed path joins is 38.7 ps in FUNC_SYS and 44.5 ps in FUNC_LINE. At
+the fast corner every insertion delay is between 184 and 223 ps.
+
+The block's port registers are timed against the mean clock arrival at those
+registers, so the top balances its own registers at the mac\_, fec\_ and
+ahb\_ boundaries to the latencies that the models give.
 
 Constraints by mode
 -------------------
@@ -68,31 +164,50 @@ Constraints by mode
        chain crosses a clock domain. Every other port is timed against
        scan_clk with the scan ports' budget of 40%.
 
-Port budgets are mac\_ 450 ps in and out against clk_sys, fec\_ 640 ps out
-against clk_pma, ahb\_ 40% of the hclk period each way, and scan_in and
-scan_out 40% of the scan_clk period each way in SHIFT. rst_sys_n and
-rst_pma_n are asynchronous inputs, given an input delay of 0 against their own
-clock and bounded at 1.0 ns with no hold check. ahb_hresetn is timed as an
-ahb\_ input. The block was closed with a BUFx2 driver and a 5 fF load on
-every port, so the top drives each input at least as strongly and loads each
-output no more.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
 
-No clock other than these four and clk_core is created in any mode, virtual
-clocks included. Every timing exception carries a comment that gives its reason.
+   * - ports
+     - clock
+     - budget outside the block
+   * - mac\_ inputs and outputs
+     - clk_sys
+     - 450 ps each way
+   * - fec\_ outputs
+     - clk_pma
+     - 640 ps
+   * - ahb\_ inputs and outputs
+     - hclk
+     - 40% of the period each way (1,000 ps)
+   * - scan_in, scan_out
+     - scan_clk
+     - 40% of the period each way, SHIFT only
+   * - rst_sys_n, rst_pma_n
+     - own clock
+     - asynchronous, input delay 0, bounded at 1.0 ns with no hold check
+
+ahb_hresetn is timed as an ahb\_ input. The block was closed with a BUFx2
+driver and a 5 fF load on every port, so the top drives each input at least
+as strongly and loads each output no more. No clock other than these four
+and clk_core is created in any mode, virtual clocks included. Every timing
+exception carries a comment that gives its reason.
 
 Layers and supply pins
 ----------------------
 
 The block routes signals on M1 to M7. Its supply pins are the VDD and VSS
-straps on M7, which run north to south. One M7 track in three is left free
-across the whole block for the top's buses that cross the group. The LEF
-abstract obstructs M7 everywhere except those tracks, so the top's router can
-use exactly them. M8 and M9 are left to the top.
+straps on M7, which run north to south, 0.544 um wide, one of each net every
+5.4 um (22 of each). Every third M7 track, 645 of the 1,935 across the block,
+is left free for the top's buses that cross the group. The LEF abstract
+obstructs M7 everywhere except those tracks and the supply pins, so the
+top's router can use exactly them. M8 and M9 are left to the top.
 
 Pins are on the west (MAC side, clk_sys and rst_sys_n), east (FEC side,
-clk_pma and rst_pma_n) and south (AHB, hclk and scan) edges. The north edge
-has no pins. The outline is recomputed from the first synthesis and is given
-by the LEF abstract.
+clk_pma and rst_pma_n) and south (AHB, hclk and scan) edges, on M4 and M6
+at the west and east edges and on M5 at the south edge. hclk and scan_clk
+are below the core's centre. The north edge has no pins. The outline is
+123.9 um by 147.8 um.
 
 Top power grid
 --------------
@@ -103,14 +218,14 @@ block's static IR analysis feeds each M7 supply strap at its crossings with
 M8 straps of the same net, so its figure holds only if the top's M8 straps
 are at least as dense as the analysis assumes. The analysis assumes an M8
 strap of each net every 25 um, with VDD at y = 7.5 + 25k um and VSS at
-y = 20 + 25k um from the block's origin, which gives 66 feed points for each
-net on the M7 straps (10.8 um pitch).
+y = 20 + 25k um from the block's origin, which gives 132 feed points for each
+net on the 22 M7 straps of that net.
 
 The block's limit is 3% of the supply per rail, counted from its M7 pins.
 Drops at the two levels add, so this is the block's share of the chip's
 budget, and the top's own drop from its bumps to the M7 crossings comes on
 top of it. The analysis counts 1.5 mW for each 128x64 macro and 0.8 mW for
-each 32x46 macro.
+each 32x46 macro, on top of the register-file view's own internal power.
 
 Reset sequencing
 ----------------
@@ -131,10 +246,22 @@ registers, commits them, and waits for the commit-done cause. A datapath
 reset clears the active configuration but keeps the standby bank, so a
 commit alone restores the configuration. A datapath reset can also set the
 underrun, parity, overflow and clock-switch-done causes, so software clears
-IRQ_STATUS after it. ahb_hresetn clears the standby bank
-and leaves traffic running, so software rewrites the bank before its next
-commit. The clock mode is changed by committing CTRL.clk_sel while the group
-carries no traffic.
+IRQ_STATUS after it. ahb_hresetn clears the standby bank and leaves traffic
+running, so software rewrites the bank before its next commit.
+
+Mode switch
+-----------
+
+The clock mode is changed with the group idle: the MAC has stopped sending
+and every channel's entries have left the block. Software then writes
+CTRL.clk_sel (0 for FUNC_SYS, 1 for FUNC_LINE) in the standby bank and
+commits it. While the switch is pending STATUS bit 1 reads 1. When it ends,
+STATUS bit 0 shows the new clock, STATUS bit 1 falls and IRQ_STATUS bit 5
+(clock switch done) sets, and traffic may start again. Both directions need
+clk_pma running. A switch into FUNC_LINE always starts reading at the same
+FIFO fill, so the latency is the same after every switch. The narrowest
+clk_core pulse in the block's clock-switch simulation is half a clk_sys
+period.
 
 Scan
 ----
@@ -143,36 +270,29 @@ In SHIFT, scan_mode selects scan_clk at the test multiplexer of every clock
 root and holds every internal reset inactive. The test multiplexers have a
 static select, so scan_mode changes only while every clock input is stopped.
 The glitch-free multiplexer is held on its clk_sys side, which then carries
-scan_clk. scan_en selects the shift path. The block has 16 chains, from
-scan_in bit i to scan_out bit i. Each chain holds registers of one functional
-clock domain only (clk_sys, clk_core, clk_pma or hclk), and the chains are
-divided among the domains in proportion to their register counts. Each chain
-leaves through an AND with scan_mode, so scan_out is 0 in the functional
-modes.
-
-Delivered views
----------------
+scan_clk. scan_en selects the shift path. The chains run from scan_in bit i
+to scan_out bit i, each within one functional clock domain:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 30 40
 
-   * - view
-     - contents
-   * - GDS
-     - routed layout, M1 to M7
-   * - LEF abstract
-     - outline, signal pins by side, M7 supply pins, obstructions on M1 to
-       M7 with the reserved M7 tracks left open
-   * - timing models
-     - Liberty for each mode at the slow and fast corners
-   * - constraints
-     - one SDC for each mode
-   * - netlist and parasitics
-     - final netlist and SPEF for flat timing at the top
+   * - chains
+     - domain
+     - length (flops)
+   * - 0 to 2
+     - hclk
+     - 581, 581, 580
+   * - 3 to 13
+     - clk_core
+     - 625 each, 615 for chain 13
+   * - 14
+     - clk_sys
+     - 752
+   * - 15
+     - clk_pma
+     - 314
 
-Each timing model is written in a session with one corner loaded, from
-constraints without port driving cells, so the top's own drivers are not
-counted twice and the fast model keeps the fast clock-to-output. The SRAM
-macros have only a typical timing view, timed with a 10% derate, so figures
-that depend on them are estimates.
+Each chain leaves through an AND with scan_mode, so scan_out is 0 in the
+functional modes. The chains hold 9,673 flops. The flops of the glitch-free
+multiplexer are not on them.

@@ -114,13 +114,26 @@ database. Area is the standard-cell and macro area that the flow reports.
      - not reported
      - 571 router violations after pass 0
      - as r09 plus two BUFx12
+   * - r11
+     - detailed route, whole sign-off before the slew ECO (the ECO stage
+       stopped)
+     - +121.2
+     - +134.4
+     - 0
+     - +5.1 (fast)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 8,766 standard cells and macros, 60.8%
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit bd786d6, the one that r07 and the runs after it
-were built from. From there on an RTL change needs a reason from a report,
-a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit bd786d6, the one that r07 to r10 were built
+from. From there on an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message. Commit 280f449
+changed only the assertions, which synthesis ignores, after they failed
+under random initial values (f04). The RTL is frozen at 280f449, from which
+r11 was built.
 
 Function checks
 ---------------
@@ -140,3 +153,8 @@ Function checks
    * - f03
      - design, bench, coverage, mutants (default draw and seed 3)
      - seed 3 29 of 30 and 20 of 20, default draw 28 of 30 and 20 of 20 (one new survivor with the switch gate of bd786d6), coverage 99.87% of lines and 99.40% of branches
+   * - f04
+     - the 11 testbench runs with random initial values
+       (``+verilator+rand+reset+2``), then lock, design, bench
+     - seeds 1 and 2 pass, seed 3 fails at 41 ns (Verilator's reset of a
+       gated register), default start values pass

@@ -1,10 +1,14 @@
 include = "signoff/pcs_tx.limits.toml"
 design = "design.json"
 
+# the slew ECO's database; -D variant=base judges the routed database before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/pcs_tx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pcs_tx/eco/6_final.odb"
-gds = "build/flow/results/asap7/pcs_tx/eco/6_final.gds"
+odb = "build/flow/results/asap7/pcs_tx/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pcs_tx/$variant/6_final.gds"
 
 [[mode]]
 name = "FUNC_SYS"
@@ -140,3 +144,12 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# hand-off views: the committed abstract and timing models equal the ones that make views builds
+[[rebuilt]]
+committed = "views/pcs_tx.lef"
+built = "build/flow/views/pcs_tx.lef"
+
+[[rebuilt]]
+committed = "views/pcs_tx_*.lib"
+built = "build/flow/views/pcs_tx_*.lib"
