@@ -120,7 +120,7 @@ database. Area is the standard-cell and macro area that the flow reports.
      - +121.2
      - +134.4
      - 0
-     - +5.1 (fast)
+     - +3.7 (fast)
      - 0
      - 0 router violations, 0 judged DRC markers
      - 8,766 standard cells and macros, 60.8%

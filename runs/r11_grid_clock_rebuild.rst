@@ -194,7 +194,15 @@ Sign-off
 --------
 
 ``signoff run signoff/pcs_tx.toml -D variant=base -j 8`` on the routed
-database, then the same with ``--record`` and the rebuilt views:
+database failed on electrical and on the record of r09's figures. With the
+pending row for the two nets, the rebuilt views and ``--record``
+(``-j 12``) it ends:
+
+::
+
+   SIGNOFF OPEN pcs_tx (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+The first run's lines:
 
 ::
 
@@ -220,7 +228,7 @@ database, then the same with ``--record`` and the rebuilt views:
      - +121.2 / +134.4 / +4,599 ps
    * - hold (FF)
      - +1.7 ps
-     - +5.1 ps
+     - +3.7 ps (SHIFT), +5.1 ps (FUNC_SYS, FUNC_LINE)
    * - slew over the limit
      - none
      - 67 pins on two nets (FF)
