@@ -188,7 +188,11 @@ its first pass, at 40%, after 12 minutes, when it was stopped so that the
 session could close. The ECO stage is therefore unfinished, and the rest of
 this record judges the routed database before it (``-D variant=base``).
 The flow now runs the split as its own stage ahead of the threshold-voltage
-swaps.
+swaps. After the sign-off run, ``make flow-eco`` ran that stage again at 10
+threads: the incremental detailed route again covered the whole die, ended
+its first pass after 16 minutes with 631 violations, and was at 60% of its
+second pass with 606 violations after another 12 minutes, when it was
+stopped to close the session.
 
 Sign-off
 --------
