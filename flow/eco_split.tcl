@@ -1,15 +1,6 @@
 # Nets whose far loads are over the slew limit through the wire's resistance, where lighter loads do not help,
 # get a buffer placed among those loads that takes them over. Only the changed nets are routed again.
-set kit $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(FLOW_CORNER)
-set process [dict get {slow SS fast FF} $corner]
-set reports $::env(FLOW_REPORTS)
-
-source flow/read_corner.tcl
-read_db $::env(FLOW_DB)
-read_sdc sdc/pcs_tx_func_sys.sdc
-read_spef $::env(FLOW_SPEF)
-set_propagated_clock [all_clocks]
+source flow/eco_session.tcl
 set block [ord::get_db_block]
 
 # load pins over the limit, by net

@@ -91,14 +91,14 @@ $(FLOW_WORK)/final.odb: $(FLOW_WORK)/routed.odb flow/final_report.tcl
 eco_results = $(FLOW_WORK)/results/asap7/pcs_tx/eco
 flow-eco: $(FLOW_WORK)/eco.odb
 
-$(FLOW_WORK)/eco/split.odb: $(FLOW_WORK)/final.odb flow/eco_split.tcl
+$(FLOW_WORK)/eco/split.odb: $(FLOW_WORK)/final.odb flow/eco_split.tcl flow/eco_session.tcl
 	mkdir -p $(FLOW_WORK)/eco
 	FLOW_DB=$(flow_results)/6_1_fill.odb FLOW_SPEF=$(flow_results)/6_final.spef FLOW_CORNER=fast \
 	  FLOW_ECO_DB=$@ FLOW_ECO_SPEF=$(FLOW_WORK)/eco/split.spef FLOW_REPORTS=$(FLOW_WORK)/eco \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_split.tcl \
 	  > $(FLOW_WORK)/eco_split.log 2>&1 || (tail -20 $(FLOW_WORK)/eco_split.log; false)
 
-$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco/split.odb flow/eco.tcl
+$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco/split.odb flow/eco.tcl flow/eco_session.tcl
 	mkdir -p $(FLOW_WORK)/eco $(eco_results)
 	FLOW_DB=$(FLOW_WORK)/eco/split.odb FLOW_SPEF=$(FLOW_WORK)/eco/split.spef FLOW_CORNER=fast \
 	  FLOW_ECO_DB=$(FLOW_WORK)/eco/fast.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
