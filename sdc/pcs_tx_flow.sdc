@@ -26,6 +26,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
+# Fanout limit for the resizer. The placement estimate put the far loads of two placement buffers' nets
+# (102 and 79 loads) at 177 ps of slew, and routed they reached 393 ps, over the 320 ps limit, while nets of
+# 56 to 66 loads stayed under 200 ps (run r11, flow extraction, fast corner).
+set_max_fanout 32 [current_design]
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -28,7 +28,8 @@ module pcs_tx_tb;
   logic scan_clk = 0;
   // The resets start high so that power_up asserts them with a falling edge. A register with an
   // asynchronous reset and a stopped clock is otherwise never reset in a two-state simulation that
-  // starts from random values.
+  // starts from random values. scan_mode also starts high, because it holds every internal reset
+  // inactive, so that the synchronized resets fall with the ports whatever their flops start from.
   logic rst_sys_n = 1;
   logic rst_pma_n = 1;
   logic ahb_hresetn = 1;
@@ -52,7 +53,7 @@ module pcs_tx_tb;
   logic ahb_hresp;
   logic ahb_irq;
   logic scan_en = 0;
-  logic scan_mode = 0;
+  logic scan_mode = 1;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -675,9 +676,15 @@ module pcs_tx_tb;
 
   // resets
   task automatic power_up();
+    // after time 0, so that the nets behind scan_mode have settled high
+    #0.05;
     rst_sys_n = 0;
     rst_pma_n = 0;
     ahb_hresetn = 0;
+    scan_mode = 0;
+    sys_reset_ps = now_ps();
+    pma_reset_ps = now_ps();
+    ahb_reset_ps = now_ps();
     model.datapath_reset(0);
     #20;
     rst_pma_n = 1;
