@@ -1269,7 +1269,9 @@ flag, as the reset chain gives.
 The RTL's assertions (pointer steps, handshakes, context and lane ranges)
 are held off until their reset has been seen low once, so the runs can start
 from random values (Verilator's ``+verilator+rand+reset+2``). The resets of
-the testbench start high and fall at time 0, so that every asynchronous
-port reset sees an edge. A reset that comes out of a synchronizer can still
-start low without an edge, and from some random starts a register behind a
-closed clock gate then keeps its random value (run f04).
+the testbench start high, with scan_mode high, and all four fall together
+just after time 0. scan_mode holds every internal reset inactive, so each
+synchronized reset also falls with an edge and clears the registers behind
+closed clock gates. Verilator evaluates an asynchronous reset only on its
+edge, and without this start some random starts left the active
+configuration bank at its random value (run f04).

@@ -89,3 +89,29 @@ every internal reset inactive, and dropping it with the port resets at
 0.05 ns passed seeds 1 to 60 in a private copy. It was not applied in this
 run, because the whole sign-off run of r11 was about to read the
 testbench.
+
+The fix applied
+---------------
+
+Commit 6fa5249 applied that testbench start: scan_mode is high at time 0
+and falls with the three port resets at 0.05 ns, and the reset times that
+the checks count from are taken there. No RTL file changed. The bench built
+by ``signoff run signoff/pcs_tx.toml --only lock,design,bench`` from that
+commit passed all three checks with the default start values and the same
+figures as above. Its binary then ran the 11 tests with
+``+verilator+rand+reset+2`` at seeds 1 to 60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verilator seeds
+     - runs
+     - pass
+     - fail
+   * - 1 to 60
+     - 660
+     - 660
+     - 0
+
+Seed 3 now passes. Seeds above 60 were not run, and a four-state simulator
+was not used.

@@ -157,4 +157,5 @@ Function checks
      - the 11 testbench runs with random initial values
        (``+verilator+rand+reset+2``), then lock, design, bench
      - seeds 1 and 2 pass, seed 3 fails at 41 ns (Verilator's reset of a
-       gated register), default start values pass
+       gated register), default start values pass; with the testbench start
+       of 6fa5249, seeds 1 to 60 pass (660 of 660 runs)

@@ -75,8 +75,7 @@ a clean detailed route, GDS, DRC, LVS, timing with no negative slack in any
 mode or corner, the own checks on the routed database, and the hand-off
 views (`make views`, compared by signoff's rebuilt check). Open: the slew
 at the far loads of two nets (`signoff/pending`) and so the sign-off
-itself; the testbench fails from some random start values in Verilator
-(run f04); three interface cases found by reading the RTL (design review
+itself; three interface cases found by reading the RTL (design review
 L1 to L3).
 
 ## Documents
