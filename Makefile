@@ -52,4 +52,6 @@ signoff:
 	$(MAKE) --no-print-directory check-negative-clocks CLOCK_DB=$(FLOW_WORK)/eco.odb || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-views-negative || status=1; \
+	$(MAKE) --no-print-directory check-clock-switch-netlist || status=1; \
+	$(MAKE) --no-print-directory check-clock-switch-netlist-negative || status=1; \
 	exit $$status
