@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/checks.mk
 include tests/clock_switch/clock_switch.mk
+include tests/interface/interface.mk
 
 # the test command that CI runs
 test:

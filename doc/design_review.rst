@@ -193,8 +193,11 @@ Findings after the review
 
 Writing the interface specification out in full, with every meeting of
 requests, turned up three cases that the review did not raise. They were
-found by reading the RTL against the specification. No testbench run covers
-them, and the RTL is unchanged.
+found by reading the RTL against the specification. The RTL is unchanged.
+Directed cases for each (``make check-interface``, on the RTL) drive the
+exact situation and compare the outcome with the interface specification.
+Each case also ran with wrong expectations (``make check-interface-negative``)
+and failed every one of its checks there, 13 of 13.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +220,14 @@ them, and the RTL is unchanged.
      - none in the RTL. The interface specification states the outcome, and
        software rewrites the bank before clk_pma returns or commits again
        afterwards.
-     - none
-     - open
+     - check-interface, six commit_withdrawn cases
+     - five pass. commit_withdrawn_late_wrap1 fails and stays in as a listed
+       miss. Its request reached clk_core at the last edge before the stop,
+       and the wrap in the first cycle after the restart applied nothing, as
+       the Calendar section requires (the request must be seen one cycle
+       before the wrap), while the interface specification then promised
+       the cleared bank. The interface specification now states the RTL's
+       behaviour, and the case keeps its first expectation.
    * - L2
      - A datapath reset that asserts at the hclk edge on which the snapshot
        copy loads can load a mix of old and cleared counter values, since
@@ -228,8 +237,11 @@ them, and the RTL is unchanged.
      - none in the RTL. The interface specification states that such a
        snapshot can hold a mix, and software takes a new one after a
        datapath reset.
-     - none
-     - open
+     - check-interface, three snapshot_reset cases
+     - pass. rst_sys_n or rst_pma_n at the loading edge left the whole copy
+       as before the reset, 10 ps earlier the whole copy was cleared, and
+       the next snapshot read 0. A zero-delay simulation cannot make the
+       mix itself, so only those two outcomes were seen.
    * - L3
      - An entry sent without a credit is taken if a credit for its channel
        returns in the same cycle or one of the next two, since the write side
@@ -240,5 +252,8 @@ them, and the RTL is unchanged.
      - minor
      - The interface specification states the exact rule. The testbench's
        expectation is not changed.
-     - errors run, for the same-cycle case only
-     - open
+     - errors run, for the same-cycle case only. check-interface, four
+       credit cases (the entry 0 to 3 cycles before the credit pulse)
+     - pass. Taken at 0, 1 and 2 cycles, dropped at 3, as the interface
+       specification states. Run for a one-lane channel in FUNC_SYS only.
+       The testbench's errors run keeps its gap.

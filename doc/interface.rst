@@ -1086,10 +1086,13 @@ Resets that meet a request
        If clk_core is stopped at the assertion, as in FUNC_LINE with clk_pma
        stopped, and has already seen the request, it still sees it in its
        first two cycles after the clock returns. A wrap in either cycle
-       applies the commit with the standby bank as it stands then. That is
-       the cleared bank, which disables every channel, sets the marker
-       period to 16384 and selects clk_sys, unless software has written the
-       bank since.
+       applies the commit with the standby bank as it stands then, provided
+       the request reached clk_core at least one cycle before that wrap, as
+       for every commit. A request that reached clk_core at its last edge
+       before the stop can therefore be applied only by a wrap in the second
+       cycle. The bank applied is the cleared bank, which disables every
+       channel, sets the marker period to 16384 and selects clk_sys, unless
+       software has written the bank since.
    * - ahb_hresetn while a snapshot is pending
      - The request is withdrawn, no snapshot-done cause is set, and the
        snapshot registers read 0 until the next snapshot. clk_core may still
