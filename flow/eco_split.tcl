@@ -24,6 +24,7 @@ foreach line [split [read $report] "\n"] {
 close $report
 if {[dict size $loads] == 0} {
   utl::info FLW 950 "$corner: no load over its slew limit"
+  file copy -force $::env(FLOW_SPEF) $::env(FLOW_ECO_SPEF)
   write_db $::env(FLOW_ECO_DB)
   exit 0
 }
