@@ -1275,3 +1275,23 @@ synchronized reset also falls with an edge and clears the registers behind
 closed clock gates. Verilator evaluates an asynchronous reset only on its
 edge, and without this start some random starts left the active
 configuration bank at its random value (run f04).
+
+Besides the testbench, smaller simulations cover cases that the top-level
+runs cannot place exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - simulation
+     - what it shows
+   * - clock switch (RTL and final netlist)
+     - the switch and mode control alone, with the group idle, switched 68
+       times at every phase of clk_pma against clk_sys, with no clk_core
+       phase under 0.5 ns. The netlist version cuts the same cells, with
+       their tree buffers, out of the routed netlist.
+   * - interface cases
+     - a commit withdrawn by ahb_hresetn while clk_core is stopped, a
+       datapath reset at the edge that loads a snapshot, and an entry sent
+       without a credit 0 to 3 cycles before the credit returns, each
+       against the outcome that the interface specification states
