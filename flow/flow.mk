@@ -86,7 +86,7 @@ $(FLOW_WORK)/final.odb: $(FLOW_WORK)/routed.odb flow/final_report.tcl
 
 # Slew repair on the routed database, judged on extracted parasitics: nets whose far loads are over the limit at
 # the fast corner get a buffer among those loads (flow/eco_split.tcl, routed incrementally), then lighter loads
-# at each corner in turn (flow/eco.tcl).
+# at each corner in turn (flow/eco.tcl). Hold at the fast corner in each mode follows (flow/eco_hold.tcl).
 # The repaired database is a variant of its own, whose final report and GDS the flow then writes.
 eco_results = $(FLOW_WORK)/results/asap7/pcs_tx/eco
 flow-eco: $(FLOW_WORK)/eco.odb
@@ -98,7 +98,7 @@ $(FLOW_WORK)/eco/split.odb: $(FLOW_WORK)/final.odb flow/eco_split.tcl flow/eco_s
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_split.tcl \
 	  > $(FLOW_WORK)/eco_split.log 2>&1 || (tail -20 $(FLOW_WORK)/eco_split.log; false)
 
-$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco/split.odb flow/eco.tcl flow/eco_session.tcl
+$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco/split.odb flow/eco.tcl flow/eco_session.tcl flow/eco_hold.tcl
 	mkdir -p $(FLOW_WORK)/eco $(eco_results)
 	FLOW_DB=$(FLOW_WORK)/eco/split.odb FLOW_SPEF=$(FLOW_WORK)/eco/split.spef FLOW_CORNER=fast \
 	  FLOW_ECO_DB=$(FLOW_WORK)/eco/fast.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
@@ -107,6 +107,13 @@ $(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco/split.odb flow/eco.tcl flow/eco_session.t
 	  FLOW_ECO_DB=$(eco_results)/6_1_fill.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/eco.tcl >> $(FLOW_WORK)/eco.log 2>&1 || (tail -20 $(FLOW_WORK)/eco.log; false)
 	grep FLW-094 $(FLOW_WORK)/eco.log
+	for mode in FUNC_SYS FUNC_LINE SHIFT; do \
+	  FLOW_DB=$(eco_results)/6_1_fill.odb FLOW_SPEF=$(FLOW_WORK)/eco/split.spef FLOW_MODE=$$mode \
+	    FLOW_ECO_DB=$(eco_results)/6_1_fill.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/eco_hold.tcl >> $(FLOW_WORK)/eco.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }; \
+	done
+	grep FLW-096 $(FLOW_WORK)/eco.log
 	cp $(flow_results)/6_1_fill.sdc $(eco_results)/6_1_fill.sdc
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_final.sdc
 	$(flow_make) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ROUTE_CORES) do-6_report >> $(FLOW_WORK)/eco.log 2>&1 || (tail -30 $(FLOW_WORK)/eco.log; false)
