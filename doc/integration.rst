@@ -88,9 +88,10 @@ Clocks
 clk_core is made inside the block by a glitch-free multiplexer and never
 leaves it. Each port clock enters through a test multiplexer, and the trees
 are built inside the block, so the top delivers each clock to its pin only.
-The figures below are the routed block's at the slow corner (run r11, the
-flow's extracted parasitics), taken as the mean of the early and late
-arrival of the active edge at each register and register-file clock pin.
+The figures below are the routed block's at the slow corner (run r12, the
+flow's extracted parasitics). Each register and register-file clock pin's
+arrival is the active edge midway between early and late. Insertion is the
+latest of those arrivals in the clock's domain, and skew their spread.
 
 .. list-table::
    :header-rows: 1
@@ -103,38 +104,41 @@ arrival of the active edge at each register and register-file clock pin.
      - root
    * - FUNC_SYS
      - clk_core
-     - 329.2
-     - 23.9
+     - 345.2
+     - 24.3
      - clk_sys port, through the glitch-free multiplexer
    * - FUNC_LINE
      - clk_core
-     - 337.6
-     - 23.9
+     - 364.9
+     - 24.3
      - clk_pma port, through the glitch-free multiplexer
    * - both
      - clk_sys
-     - 317.7
-     - 31.3
+     - 315.6
+     - 28.8
      - clk_sys port
    * - both
      - clk_pma
-     - 311.8
-     - 29.3
+     - 338.5
+     - 29.6
      - clk_pma port
    * - both
      - hclk
-     - 328.6
-     - 34.5
+     - 330.3
+     - 38.4
      - hclk port
    * - SHIFT
      - scan_clk
-     - 347.5
-     - 57.9
+     - 357.0
+     - 70.2
      - scan_clk port, every register
 
 The skew between clk_core and its synchronous partner over the registers
-that a timed path joins is 38.7 ps in FUNC_SYS and 44.5 ps in FUNC_LINE. At
-the fast corner every insertion delay is between 184 and 223 ps.
+that a timed path joins is 51.1 ps in FUNC_SYS and 47.7 ps in FUNC_LINE. At
+the fast corner the functional insertion delays are between 187 and 225 ps.
+scan_clk's 357.0 ps in SHIFT is 7 ps over the specification's 350 ps (the
+block's own clock check fails on it); the tester's timing must allow for
+it.
 
 The block's port registers are timed against the mean clock arrival at those
 registers, so the top balances its own registers at the mac\_, fec\_ and

@@ -124,6 +124,16 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 8,766 standard cells and macros, 60.8%
+   * - r12
+     - clean rebuild by ``make signoff`` with a fanout limit of 32, hold
+       ECO, whole sign-off (SIGNOFF PASS)
+     - +86.2
+     - +139.8
+     - 0
+     - +4.1 (fast)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 8,849 standard cells and macros, 61.2%
 
 RTL freeze
 ----------
@@ -133,7 +143,7 @@ from. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. Commit 280f449
 changed only the assertions, which synthesis ignores, after they failed
 under random initial values (f04). The RTL is frozen at 280f449, from which
-r11 was built.
+r11 and r12 were built.
 
 Function checks
 ---------------
