@@ -126,7 +126,8 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 8,766 standard cells and macros, 60.8%
    * - r12
      - clean rebuild by ``make signoff`` with a fanout limit of 32, hold
-       ECO, whole sign-off (SIGNOFF PASS)
+       ECO, whole sign-off (SIGNOFF PASS) and ``--release`` (SIGNOFF PASS),
+       release 1.0
      - +86.2
      - +139.8
      - 0

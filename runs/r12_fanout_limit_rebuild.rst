@@ -191,6 +191,18 @@ nothing), antenna (the kit has no antenna rules), levels (no macro is a
 hardened block), faults (no fault list for this run) and record (the run
 wrote runs/signoff.csv, committed as e2c9736).
 
+With that commit in the clone, ``signoff run signoff/pcs_tx.toml --release
+-j 10`` on the same build ended:
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pcs_tx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A first try combined ``--release`` with ``--record`` and stopped at once
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``).
+
 .. list-table::
    :header-rows: 1
 

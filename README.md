@@ -23,7 +23,7 @@ markers blue, the rest of the core purple, output FIFO magenta, AHB slave
 teal, active configuration brown, status olive). Filler, decap and tap
 cells are light grey.
 
-The design is **signed off**. `make signoff` rebuilt it from an empty build
+The design is **signed off**, as release 1.0. `make signoff` rebuilt it from an empty build
 folder in a fresh clone (run r12), and its whole `signoff run --record`
 ended in SIGNOFF PASS (29 checks pass, 5 not applicable with their
 reasons), with `signoff/pending` empty. The run started at commit 6fa5249;
@@ -38,7 +38,11 @@ Figures come from run r12 (runs/r12_fanout_limit_rebuild.rst): sign-off
 figures from the whole `signoff run` of `make signoff`, with parasitics that
 it extracts, and clock figures from the own clock check that follows it
 (flow extraction). The DRC deck ran on the windows that signoff draws. The
-RTL is frozen at 280f449.
+RTL is frozen at 280f449. CI (`make test` from a fresh clone with an empty
+HOME) last passed at commit 34d55ee in 1,239 s, against an aim of 20
+minutes. The interface cases have joined it since, beside the flow; their
+CI step alone passed in a fresh clone in 1 min 26 s, and the whole CI was
+not run again here.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -112,4 +116,15 @@ timing across a hierarchy does not apply.
 
 `build/` is for generated files only. A clean checkout rebuilds everything
 from the committed sources and the installed tools.
+
+## Release 1.0
+
+Release 1.0 is the database of run r12. `signoff run signoff/pcs_tx.toml
+--release` on that build, from commit e2c9736 (the flow inputs of ca264fd,
+the views of bf9bf8e and the figures of the make signoff run), ended
+SIGNOFF PASS with 30 checks passed, the record among them (21 figures
+compared), and frozen, antenna, levels and faults not applicable. The tag
+v1.0 is on the commit that records that run. What stays open in the
+release is listed above: the own clock check's scan_clk insertion in
+SHIFT, and the interface findings L1 and L2.
 
