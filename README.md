@@ -38,11 +38,12 @@ Figures come from run r12 (runs/r12_fanout_limit_rebuild.rst): sign-off
 figures from the whole `signoff run` of `make signoff`, with parasitics that
 it extracts, and clock figures from the own clock check that follows it
 (flow extraction). The DRC deck ran on the windows that signoff draws. The
-RTL is frozen at 280f449. CI (`make test` from a fresh clone with an empty
-HOME) last passed at commit 34d55ee in 1,239 s, against an aim of 20
-minutes. The interface cases have joined it since, beside the flow; their
-CI step alone passed in a fresh clone in 1 min 26 s, and the whole CI was
-not run again here.
+RTL is frozen at 280f449. CI (`make test` through `.ci/run`, from a fresh
+clone with an empty HOME) passed at commit db604d6 with 10 of 10 steps in
+29.0 minutes on an otherwise idle machine, against an aim of 20 minutes
+(at 34d55ee, before the interface step joined it, the project's CI took
+1,239 s). Synthesis, floorplan and global placement take about 19 minutes
+of it; the rest was not broken down.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
