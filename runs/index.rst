@@ -170,3 +170,9 @@ Function checks
      - seeds 1 and 2 pass, seed 3 fails at 41 ns (Verilator's reset of a
        gated register), default start values pass; with the testbench start
        of 6fa5249, seeds 1 to 60 pass (660 of 660 runs)
+   * - f05
+     - interface cases for findings L1 to L3, clock switch on the final
+       netlist
+     - 12 of 13 interface cases pass (commit_withdrawn_late_wrap1 fails,
+       listed miss), negative run 13 of 13; netlist clock switch 0.500 ns
+       over 68 switches

@@ -79,7 +79,8 @@ insertion, skew and crossing target is met), so `make signoff` exits with
 an error although signoff's verdict is PASS; the interface case
 commit_withdrawn_late_wrap1 fails (`make check-interface`, 12 of 13 pass;
 design review L1); and a zero-delay simulation cannot show the mixed
-snapshot of finding L2.
+snapshot of finding L2. The first two stand as the project's own rows in
+`signoff/pending` (named pcs_tx_own, which signoff leaves to the project).
 
 ## Documents
 
