@@ -43,9 +43,9 @@ proc driver {net} {
 }
 
 # A clock buffer of the tree's own kind, placed at a point for detailed placement to legalize.
-proc clock_buffer_at {name input x y} {
+proc clock_buffer_at {name input x y {master BUFx12_ASAP7_75t_SL}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -137,7 +137,10 @@ foreach net $nets {
 }
 set port_box [$port getBBox]
 set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set root [clock_buffer_at clkbuf_scan_clk_port $port_net $x [[$block getCoreArea] yMin]]
+# The buffer drives about 110 um of wire up to the muxes. On the r12 database at the slow corner, scan_clk
+# reached the clk_sys test mux's output at 106.4 ps through BUFx12, 104.1 through BUFx16f, 109.5 through BUFx24
+# and 101.4 through BUFx12f, which is taken.
+set root [clock_buffer_at clkbuf_scan_clk_port $port_net $x [[$block getCoreArea] yMin] BUFx12f_ASAP7_75t_SL]
 foreach iterm $muxes {
   $iterm connect $root
 }

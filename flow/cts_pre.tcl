@@ -15,6 +15,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The data-side clock gates are instantiated as ICGx1 RVT cells, whose 46 ps at the slow corner made the gated
+# branches of clk_core the latest; the tree builder then padded the register branch with delay buffers to match,
+# and scan_clk, which reaches clk_core's registers behind the clk_sys test mux, missed its insertion target. The
+# same function in a two-drive SLVT cell takes about 14 ps off each gated branch (r12 database, slow corner),
+# before the tree is built so that the builder balances to it. The tree step's detailed placement legalizes
+# the one site that each grows by.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+utl::info FLW 937 "$swapped clock gates from ICGx1_ASAP7_75t_R to ICGx2_ASAP7_75t_SL"
+
 # The tree builder puts every register file on one macro tree, which clocks them well before the flops.
 # Their clock pins leave the nets for the build and join the register tree afterwards.
 set ::macro_clock_pins {}
