@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 8
 FLOW_ROUTE_CORES ?= 10

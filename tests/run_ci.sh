@@ -18,36 +18,32 @@ step() {
   fi
 }
 
-# a signoff run passes when its verdict is PARTIAL or OPEN with exit 0
-signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/pcs_tx.toml "$@" -j 8 --out "$out" | tee "$out.log"
-  local status=${PIPESTATUS[0]}
-  grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$out.log" && [ "$status" -eq 0 ]
-}
-
-# The function checks run beside the flow on six of the machine's threads, since neither needs the other.
+# A step that runs in the background keeps its output and exit status in build/signoff until the
+# results are printed in order. A step without a status file never finished, so it fails.
 mkdir -p build/signoff
-signoff run signoff/pcs_tx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function \
-  > build/signoff/ci-function.log 2>&1 &
-function_pid=$!
+rm -f build/signoff/ci-*.log build/signoff/ci-*.status
 
-function_result() {
-  wait "$function_pid"
-  local status=$?
-  cat build/signoff/ci-function.log
-  grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' build/signoff/ci-function.log && [ "$status" -eq 0 ]
+run() {
+  local name=$1
+  shift
+  "$@" > "build/signoff/ci-$name.log" 2>&1
+  echo $? > "build/signoff/ci-$name.status"
 }
 
-# The interface cases run beside the flow too. Their step passes when exactly the cases listed in
-# tests/interface/misses fail, so that a listed miss stays visible and any other change fails.
-(make --no-print-directory check-interface > build/signoff/ci-interface.log 2>&1
- make --no-print-directory check-interface-negative > build/signoff/ci-interface-negative.log 2>&1) &
-interface_pid=$!
+result() {
+  local name=$1
+  cat "build/signoff/ci-$name.log"
+  [ "$(cat "build/signoff/ci-$name.status" 2> /dev/null)" = 0 ]
+}
 
+# a signoff run passes when its verdict is PARTIAL, OPEN or PASS with exit 0
+signoff_result() {
+  result "$1" && grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "build/signoff/ci-$1.log"
+}
+
+# The interface step passes when exactly the cases listed in tests/interface/misses fail, so that a
+# listed miss stays visible and any other change fails.
 interface_result() {
-  wait "$interface_pid"
   cat build/signoff/ci-interface.log build/signoff/ci-interface-negative.log
   local failing listed
   failing=$(sed -n 's/^interface \([a-z0-9_]*\) FAIL.*/\1/p' build/signoff/ci-interface.log | sort)
@@ -60,15 +56,37 @@ interface_result() {
   [ "$failing" = "$listed" ]
 }
 
+# Thread budget for the 15 cores: while placement runs, the flow takes 8, the function checks 3 and the
+# simulations 4 (one verilator build at a time). The checks on the placed database start once all of
+# these are done: the early signoff run takes 8, the bad-input checks 4 and the other three 1 each.
+run function signoff run signoff/pcs_tx.toml --only lock,design,bench,coverage,mutants -j 3 \
+  --out build/signoff/ci-function &
+
+(run interface make --no-print-directory check-interface
+ run interface-negative make --no-print-directory check-interface-negative
+ run four_state make --no-print-directory check-xcheck
+ run clock_switch make --no-print-directory check-clock-switch) &
+
 step placement make --no-print-directory flow-gpl
-step early signoff_step build/signoff/ci-early --early build/flow/gpl.odb
-step floorplan make --no-print-directory flow-check FLOW_DB=build/flow/gpl.odb
-step scan_shift make --no-print-directory check-scan SCAN_DB=build/flow/gpl.odb
-step four_state make --no-print-directory check-xcheck
-step clock_switch make --no-print-directory check-clock-switch
-step slvt_share make --no-print-directory check-slvt SLVT_DB=build/flow/gpl.odb
-step checks_fail_on_bad_input make --no-print-directory check-negative SCAN_DB=build/flow/gpl.odb
-step function function_result
+wait
+
+# checks on the placed database, each in its own work folder
+database=build/flow/gpl.odb
+run early signoff run signoff/pcs_tx.toml --early "$database" -j 8 --out build/signoff/ci-early &
+run floorplan make --no-print-directory flow-check FLOW_DB="$database" &
+run scan_shift make --no-print-directory check-scan SCAN_DB="$database" &
+run slvt_share make --no-print-directory check-slvt SLVT_DB="$database" &
+run checks_fail_on_bad_input make --no-print-directory check-negative SCAN_DB="$database" &
+wait
+
+step early signoff_result early
+step floorplan result floorplan
+step scan_shift result scan_shift
+step four_state result four_state
+step clock_switch result clock_switch
+step slvt_share result slvt_share
+step checks_fail_on_bad_input result checks_fail_on_bad_input
+step function signoff_result function
 step interface interface_result
 
 echo "failed steps:${failures:- none}"
