@@ -510,6 +510,18 @@ with the leaves, and placed beside the pin outside the macro's halo. A pin
 loads 25 fF, as much as a leaf of 30 flops, and one that shared a leaf with
 flops gave that leaf 84 ps of slew at the typical corner (run r09).
 
+The data-side clock gates (the register banks of the AHB slave, the active
+configuration and the status snapshot) are instantiated as ICGx1 RVT cells.
+Their 46 ps at the slow corner made the gated branches of clk_core the
+latest, and the builder then padded clk_core's register branch with about
+60 ps of delay buffers to match. Since scan_clk reaches every clk_core
+register through that tree, its insertion in SHIFT missed 350 ps (357.0 ps
+in run r12). The flow therefore swaps each gate for ICGx2 SLVT before the
+trees are built, which takes about 14 ps off every gated branch. If the
+builder still pads the register branch behind the glitch-free multiplexer,
+buffers come off the end of that pad while its latest sink stays within half
+a buffer of the gated branches' latest.
+
 The builder pads the clk_sys and clk_pma register trees with delay buffers up
 to its estimate of clk_core's latency. The flow then removes buffers from the
 end of each pad until the partner's registers arrive about 45 ps before
@@ -521,7 +533,9 @@ crossing skew stays well inside 80 ps.
 hclk and scan_clk enter on the south edge below the core's centre. The
 builder gives scan_clk two levels of buffers placed near the test
 multiplexers, which leaves the port to drive the wire up from the edge, so
-the flow replaces them with one buffer beside the port.
+the flow replaces them with one buffer beside the port. That buffer is a
+BUFx12f, which brought scan_clk to the clk_sys test multiplexer's output
+5 ps sooner than BUFx12 on the r12 database.
 
 Resets and crossings
 --------------------

@@ -1,4 +1,5 @@
-# Hold repair on the routed database by threshold-voltage swaps, which keep every footprint and wire.
+# Hold repair on the routed database by threshold-voltage swaps, which keep every footprint and wire, and
+# delay buffers, routed incrementally, where the swaps are not enough.
 # A path under its margin gets one data cell a round one flavour slower (SLVT to LVT to RVT), nearest
 # its endpoint first, where the fast corner's setup slack through the cell leaves room for the slow corner.
 set kit $::env(FLOW_HOME)/platforms/asap7
@@ -53,7 +54,7 @@ proc short_paths {} {
       lappend pins $pin
     }
     if {$from_port || $slack < $::register_margin} {
-      lappend short [list [get_full_name [$path_end pin]] [format %.1f $slack] $pins]
+      lappend short [list [get_full_name [$path_end pin]] [format %.1f $slack] $pins $from_port]
     }
   }
   return $short
@@ -110,7 +111,87 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_$mode.after.rpt
 
+# Delay buffers for the endpoints that the swaps left under their margin
+# Each such endpoint gets a chain of RVT BUFx2 cells right ahead of its pin, one for every 10 ps short (the
+# cell gives 12 to 16 ps at the fast corner), placed at the endpoint's register. Only the new cells move in
+# legalization, and only the changed nets are routed again.
+set buffer_delay 10.0
 set left [short_paths]
+if {[llength $left] > 0} {
+  set block [ord::get_db_block]
+  set fill_masters {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $name] && [lsearch -exact $fill_masters $name] < 0} {
+      lappend fill_masters $name
+    }
+  }
+  remove_fillers
+  set_routing_layers -signal M2-M7
+  global_route -start_incremental
+
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+  set touched {}
+  set added {}
+  set index 0
+  foreach entry $left {
+    lassign $entry endpoint slack pins from_port
+    set margin [expr {$from_port ? $port_margin : $register_margin}]
+    set count [expr {int(ceil(($margin - $slack + 2.0) / $buffer_delay))}]
+    set register [odb_instance [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]]
+    set iterm [$register findITerm [file tail $endpoint]]
+    set net [$iterm getNet]
+    lassign [$register getLocation] x y
+    $iterm disconnect
+    lappend touched $net
+    set input $net
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [odb::dbInst_create $block $buffer_master hold_eco_$index]
+      set output [odb::dbNet_create $block hold_eco_net_$index]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      lappend touched $output
+      set input $output
+      incr index
+    }
+    $iterm connect $input
+    utl::info FLW 969 "$mode: $endpoint at $slack ps, $count delay buffers ahead of it"
+  }
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 10 -verbose 1
+  filler_placement $fill_masters
+  global_connect
+
+  # the changed routing's parasitics, for this check and the modes after this one
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $::env(FLOW_ECO_SPEF)
+  read_spef $::env(FLOW_ECO_SPEF)
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_$mode.buffered.rpt
+  set left [short_paths]
+}
 write_db $::env(FLOW_ECO_DB)
 utl::info FLW 962 "$mode: $swapped cells swapped"
 if {[llength $left] > 0} {

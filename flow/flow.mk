@@ -108,9 +108,11 @@ $(FLOW_WORK)/eco.odb: $(FLOW_WORK)/eco/split.odb flow/eco.tcl flow/eco_session.t
 	  FLOW_ECO_DB=$(eco_results)/6_1_fill.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/eco.tcl >> $(FLOW_WORK)/eco.log 2>&1 || (tail -20 $(FLOW_WORK)/eco.log; false)
 	grep FLW-094 $(FLOW_WORK)/eco.log
+	cp $(FLOW_WORK)/eco/split.spef $(FLOW_WORK)/eco/hold.spef
 	for mode in FUNC_SYS FUNC_LINE SHIFT; do \
-	  FLOW_DB=$(eco_results)/6_1_fill.odb FLOW_SPEF=$(FLOW_WORK)/eco/split.spef FLOW_MODE=$$mode \
-	    FLOW_ECO_DB=$(eco_results)/6_1_fill.odb FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_DB=$(eco_results)/6_1_fill.odb FLOW_SPEF=$(FLOW_WORK)/eco/hold.spef FLOW_MODE=$$mode \
+	    FLOW_ECO_DB=$(eco_results)/6_1_fill.odb FLOW_ECO_SPEF=$(FLOW_WORK)/eco/hold.spef \
+	    FLOW_REPORTS=$(FLOW_WORK)/eco FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/eco_hold.tcl >> $(FLOW_WORK)/eco.log 2>&1 \
 	    || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }; \
 	done
