@@ -180,7 +180,7 @@ if {[llength $left] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 10 -verbose 1
+  detailed_route -droute_end_iter 10 -verbose 1
   filler_placement $fill_masters
   global_connect
 
