@@ -135,6 +135,18 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 8,849 standard cells and macros, 61.2%
+   * - r13
+     - clock trees again from r12's placement (ICGx2 SLVT clock gates,
+       BUFx12f scan_clk port buffer), detailed route, own clock check
+       (scan_clk 330.5 ps in SHIFT); hold ECO with routed delay buffers
+       not finished, no sign-off run
+     - not run
+     - not run
+     - not run
+     - -8.7 (fast, SHIFT, after swaps)
+     - 0
+     - 0 router violations before the ECO
+     - not read
 
 RTL freeze
 ----------

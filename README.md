@@ -40,10 +40,13 @@ it extracts, and clock figures from the own clock check that follows it
 (flow extraction). The DRC deck ran on the windows that signoff draws. The
 RTL is frozen at 280f449. CI (`make test` through `.ci/run`, from a fresh
 clone with an empty HOME) passed at commit db604d6 with 10 of 10 steps in
-29.0 minutes on an otherwise idle machine, against an aim of 20 minutes
-(at 34d55ee, before the interface step joined it, the project's CI took
-1,239 s). Synthesis, floorplan and global placement take about 19 minutes
-of it; the rest was not broken down.
+29.0 minutes on an otherwise idle machine, against an aim of 20 minutes.
+The steps now run side by side where they share no files: from a fresh
+clone with the script of ba8f759 all 10 passed in 23 min 18 s, measured while a routing
+job held up to 10 of the machine's 15 cores. Synthesis, floorplan and
+global placement take about 20 minutes of that (global placement 8.9),
+and the early sign-off run 3.5 minutes after it; no idle-machine time was
+taken for this version.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -81,6 +84,22 @@ commit_withdrawn_late_wrap1 fails (`make check-interface`, 12 of 13 pass;
 design review L1); and a zero-delay simulation cannot show the mixed
 snapshot of finding L2. The first two stand as the project's own rows in
 `signoff/pending` (named pcs_tx_own, which signoff leaves to the project).
+
+## Run r13: scan_clk's insertion
+
+Run r13 (runs/r13_scan_clk_tree.rst) rebuilds the clock trees from r12's
+placement to close the own clock check's one miss. The data-side clock
+gates become ICGx2 SLVT cells before the trees are built, so the builder
+no longer pads clk_core's register branch behind the glitch-free
+multiplexer, and scan_clk's port buffer is a BUFx12f (commit 63563f8).
+After detailed routing (0 violations), the own clock check on the routed
+database reads scan_clk's insertion in SHIFT as 330.5 ps against 350 ps,
+with clk_core at 324.1 and 330.8 ps and the crossing skew at 36.3 and
+28.0 ps. The hold ECO stage then stopped on scan-input paths in SHIFT at
+the fast corner (-8.7 ps after its swaps). The stage now adds routed delay
+buffers (9b67b16), and their incremental detailed route is the open step
+of r13. Until r13 has passed a whole sign-off run, the release and the
+table above stay those of r12.
 
 ## Documents
 
