@@ -139,11 +139,12 @@ database. Area is the standard-cell and macro area that the flow reports.
      - clock trees again from r12's placement (ICGx2 SLVT clock gates,
        BUFx12f scan_clk port buffer), detailed route, own clock check
        (scan_clk 330.5 ps in SHIFT); hold ECO with routed delay buffers
-       not finished, no sign-off run
+       not converged; sign-off of the routed database fails only hold in
+       SHIFT at FF
      - not run
      - not run
      - not run
-     - -8.7 (fast, SHIFT, after swaps)
+     - -4.4 (fast, SHIFT, signoff)
      - 0
      - 0 router violations before the ECO
      - not read

@@ -187,3 +187,61 @@ database:
 Every target of the own clock check is met on this database, the scan_clk
 insertion by 19.5 ps. The hold ECO adds data buffers only, so these
 figures stand for the database after it.
+
+Incremental route of the delay buffers
+--------------------------------------
+
+The stage's incremental detailed route (8 threads) swept the whole die as
+in r11: its first pass took 34 minutes and ended with 530 violations, and
+the second was at 80% with 518 after another 21 minutes. It was stopped
+there, as not converging within the session, and the ECO database was not
+written.
+
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/pcs_tx.toml -D variant=base -j 14`` judged the routed
+database before the hold ECO (its GDS written by the flow's ``do-gds`` for
+that variant). It took 17 minutes and failed on one item:
+
+::
+
+   FAIL  slack        71 of 72 items passed, 257 s
+           fail hold/SHIFT/FF: -0.004371 ns (at least 0), scan_in[0] to u_ahb_slave/event_seen[5]$_DFF_P_/SI; 1 of 15074 endpoints miss, by 0.004371 ns in all
+   SIGNOFF FAIL pcs_tx (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
+
+Every other class passed, clocks and record among them. Sign-off read the
+path 8.8 ps better than the flow (-13.2 ps), where r12's port paths read
+up to 5.5 ps worse, so the flow's port margin of 8 ps does not predict
+sign-off on these paths in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (signoff)
+     - r12, final
+     - r13, routed before the hold ECO
+   * - setup at SS, FUNC_SYS / FUNC_LINE / SHIFT
+     - +86.2 / +139.8 / +4,576 ps
+     - +84.2 / +149.6 / +4,597 ps
+   * - hold at FF, FUNC_SYS and FUNC_LINE / SHIFT
+     - +6.1 / +4.1 ps
+     - +5.4 / -4.4 ps
+   * - hold at SS, FUNC_SYS / SHIFT
+     - +19.9 ps
+     - +26.0 / +15.6 ps
+   * - clock-pin slew at TT
+     - 49.8 ps
+     - 52.5 ps
+   * - static IR drop, worst rail
+     - 1.72%
+     - 1.72%
+   * - power
+     - 69.9 mW
+     - 69.9 mW
+   * - placed cells, utilization
+     - 68,290, 61.2%
+     - 68,149, 61.2%
+
+Not run on r13: the hold ECO's end, the views, ``make signoff`` and its own
+checks other than the clock check, and a ``--record`` run.

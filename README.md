@@ -96,9 +96,13 @@ After detailed routing (0 violations), the own clock check on the routed
 database reads scan_clk's insertion in SHIFT as 330.5 ps against 350 ps,
 with clk_core at 324.1 and 330.8 ps and the crossing skew at 36.3 and
 28.0 ps. The hold ECO stage then stopped on scan-input paths in SHIFT at
-the fast corner (-8.7 ps after its swaps). The stage now adds routed delay
-buffers (9b67b16), and their incremental detailed route is the open step
-of r13. Until r13 has passed a whole sign-off run, the release and the
+the fast corner (-8.7 ps after its swaps in the flow's timing). The stage
+now adds routed delay buffers (9b67b16), but their incremental detailed
+route did not converge (518 violations after two passes) and was stopped.
+A whole sign-off run on the routed database before the ECO failed on one
+item only, hold in SHIFT at FF (-4.4 ps, scan_in[0] to
+u_ahb_slave/event_seen[5]/SI, 1 of 15,074 endpoints), with 29 checks
+passed. Until r13 has passed a whole sign-off run, the release and the
 table above stay those of r12.
 
 ## Documents
