@@ -141,13 +141,13 @@ database. Area is the standard-cell and macro area that the flow reports.
        (scan_clk 330.5 ps in SHIFT); hold ECO with routed delay buffers
        not converged; sign-off of the routed database fails only hold in
        SHIFT at FF
-     - not run
-     - not run
-     - not run
-     - -4.4 (fast, SHIFT, signoff)
+     - +84.2
+     - +149.6
      - 0
-     - 0 router violations before the ECO
-     - not read
+     - -4.4 (fast, SHIFT)
+     - 0
+     - 0 router violations, 0 judged DRC markers (before the ECO)
+     - 8,839 standard cells and macros, 61.2%
 
 RTL freeze
 ----------
