@@ -68,10 +68,16 @@ set_output_delay {*}$ahb_outside -max 1000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # scan ports, with scan_mode and scan_en left free so that shift paths get hold repair
-set scan_inputs [get_ports {scan_mode scan_en scan_in*}]
+set scan_controls [get_ports {scan_mode scan_en}]
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -max 4000 $scan_inputs
-set_input_delay {*}$scan_outside -min 0 $scan_inputs
+set_input_delay {*}$scan_outside -max 4000 $scan_controls
+set_input_delay {*}$scan_outside -min 0 $scan_controls
+# The scan inputs' hold budget is 40 ps tighter here than in SHIFT. These constraints leave scan_mode free and time
+# scan_clk beside the functional clocks, so its mean arrival and reference register differ from SHIFT's: in run r13 the
+# flow's hold repair left the paths from scan_in to the chains' first registers at its margin or above, and after
+# detailed routing the SHIFT constraints read them down to -13.2 ps in the flow and -4.4 ps at sign-off.
+set_input_delay {*}$scan_outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min -40 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
