@@ -5,16 +5,16 @@ pcs_tx,bench_line_gbps,200
 pcs_tx,bench_line_latency_cycles,8
 pcs_tx,bench_window_end_ns,4234
 pcs_tx,bench_window_start_ns,1733
-pcs_tx,cell_area_um2,8849.24
+pcs_tx,cell_area_um2,8844.07
 pcs_tx,core_area_um2,17204.1
 pcs_tx,die_area_um2,18309.9
 pcs_tx,excepted_endpoints,7740
 pcs_tx,exceptions,33
-pcs_tx,hold_slack_ns,0.004101
+pcs_tx,hold_slack_ns,0.004119
 pcs_tx,max_delays_ns,1
 pcs_tx,period_ns,1
-pcs_tx,power_mw,69.9339
-pcs_tx,setup_slack_ns,0.0862
+pcs_tx,power_mw,69.9201
+pcs_tx,setup_slack_ns,0.089772
 pcs_tx,synth_cells,53156
 pcs_tx,timed_endpoints,56387
-pcs_tx,wire_length_um,327939
+pcs_tx,wire_length_um,327088
