@@ -20,7 +20,7 @@ a test multiplexer after the glitch-free multiplexer, so scan_mode now forces
 the multiplexer's gate enables instead.
 
 Every testbench run that the table names passed again in the sign-off run
-of r12, on the RTL and on both netlists (bench and gatesim checks).
+of r14, on the RTL and on both netlists (bench and gatesim checks).
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ of r12, on the RTL and on both netlists (bench and gatesim checks).
        stops issue at a wrap and drains the FIFO, and in FUNC_LINE reading
        starts at exactly N entries.
      - modeswitch run (same latency after every switch)
-     - passed, run f01 (modeswitch), and the clock-switch check (make check-clock-switch) measures the narrowest clk_core phase at 0.500 ns, again in run r12, on the RTL and on the switch cut out of the final netlist (make check-clock-switch-netlist)
+     - passed, run f01 (modeswitch), and the clock-switch check (make check-clock-switch) measures the narrowest clk_core phase at 0.500 ns, again in run r14, on the RTL and on the switch cut out of the final netlist (make check-clock-switch-netlist)
    * - R8
      - A stage budget of 850 ps does not close at SS. With SDFHx1, 30 ps
        uncertainty and 5% OCV the slack is -66 ps at zero skew.
@@ -111,7 +111,7 @@ of r12, on the RTL and on both netlists (bench and gatesim checks).
        timing of the routed block
      - met, run r03 (FUNC_SYS clk_core +141 ps placed at SS), run r09
        (signoff on extracted parasitics, FUNC_SYS +38.4 ps at SS), run
-       r11 (+121.2 ps) and run r12 (+86.2 ps)
+       r11 (+121.2 ps), run r12 (+86.2 ps) and run r14 (+89.8 ps)
    * - R9
      - The macro output fed the encoders directly, and its 218 ps is a
        typical figure. At SS it is about 320 ps, so one stage could not hold

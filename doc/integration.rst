@@ -88,7 +88,7 @@ Clocks
 clk_core is made inside the block by a glitch-free multiplexer and never
 leaves it. Each port clock enters through a test multiplexer, and the trees
 are built inside the block, so the top delivers each clock to its pin only.
-The figures below are the routed block's at the slow corner (run r12, the
+The figures below are the routed block's at the slow corner (run r14, the
 flow's extracted parasitics). Each register and register-file clock pin's
 arrival is the active edge midway between early and late. Insertion is the
 latest of those arrivals in the clock's domain, and skew their spread.
@@ -104,41 +104,40 @@ latest of those arrivals in the clock's domain, and skew their spread.
      - root
    * - FUNC_SYS
      - clk_core
-     - 345.2
-     - 24.3
+     - 323.6
+     - 28.4
      - clk_sys port, through the glitch-free multiplexer
    * - FUNC_LINE
      - clk_core
-     - 364.9
-     - 24.3
+     - 333.6
+     - 28.4
      - clk_pma port, through the glitch-free multiplexer
    * - both
      - clk_sys
-     - 315.6
-     - 28.8
+     - 298.3
+     - 25.8
      - clk_sys port
    * - both
      - clk_pma
-     - 338.5
-     - 29.6
+     - 316.7
+     - 28.0
      - clk_pma port
    * - both
      - hclk
-     - 330.3
-     - 38.4
+     - 317.6
+     - 35.4
      - hclk port
    * - SHIFT
      - scan_clk
-     - 357.0
-     - 70.2
+     - 330.4
+     - 58.8
      - scan_clk port, every register
 
 The skew between clk_core and its synchronous partner over the registers
-that a timed path joins is 51.1 ps in FUNC_SYS and 47.7 ps in FUNC_LINE. At
-the fast corner the functional insertion delays are between 187 and 225 ps.
-scan_clk's 357.0 ps in SHIFT is 7 ps over the specification's 350 ps (the
-block's own clock check fails on it); the tester's timing must allow for
-it.
+that a timed path joins is 37.3 ps in FUNC_SYS and 29.3 ps in FUNC_LINE. At
+the fast corner the functional insertion delays are between 176.7 and
+200.3 ps, and scan_clk's in SHIFT is 207.9 ps. Every figure is within the
+specification's targets (350 ps, 420 ps for clk_core, 80 ps of skew).
 
 The block's port registers are timed against the mean clock arrival at those
 registers, so the top balances its own registers at the mac\_, fec\_ and

@@ -1010,6 +1010,16 @@ another domain, a port or a tie cell, nor on a flop that a port reset clears
 (run r02). Each chain leaves through an AND2 with scan_mode, so scan_out stays
 low in the functional modes.
 
+The flow closes all modes with one merged constraint set, in which scan_mode
+is free and scan_clk is timed beside the functional clocks. Its mean arrival,
+and the register that the scan ports' budget counts from, then differ from
+those in SHIFT. In run r13 the paths from the scan inputs to the chains'
+first registers left the flow's hold repair at its 10 ps margin or above, and
+read down to -13.2 ps in SHIFT at the fast corner after detailed routing
+(-4.4 ps at sign-off). The merged set therefore gives the scan inputs a hold
+budget 40 ps tighter than SHIFT does, so that their hold repair is done
+before detailed routing.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40

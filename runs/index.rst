@@ -148,6 +148,18 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 0
      - 0 router violations, 0 judged DRC markers (before the ECO)
      - 8,839 standard cells and macros, 61.2%
+   * - r14
+     - clean rebuild by one ``make signoff`` with the scan inputs' hold
+       budget in the flow's constraints; ECO stages with nothing to do;
+       whole sign-off (SIGNOFF PASS) and every own check passes
+       (scan_clk 330.4 ps in SHIFT)
+     - +89.8
+     - +149.9
+     - 0
+     - +4.1 (fast, SHIFT)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 8,844 standard cells and macros, 61.2%
 
 RTL freeze
 ----------
@@ -157,7 +169,7 @@ from. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. Commit 280f449
 changed only the assertions, which synthesis ignores, after they failed
 under random initial values (f04). The RTL is frozen at 280f449, from which
-r11 and r12 were built.
+r11 to r14 were built.
 
 Function checks
 ---------------

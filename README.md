@@ -14,7 +14,7 @@ One layout closes three modes: FUNC_SYS (clk_core on clk_sys), FUNC_LINE
 
 ![routed layout](runs/pictures/routed.png)
 
-Routed layout of run r12, drawn by flow/picture.py from the routed database:
+Routed layout of run r14, drawn by flow/picture.py from the routed database:
 the five buffer register files and the two context register files in dark
 grey (column A at the west edge, column B with the context files above and
 below), and the standard cells coloured by unit (MAC side red, read control
@@ -23,18 +23,21 @@ markers blue, the rest of the core purple, output FIFO magenta, AHB slave
 teal, active configuration brown, status olive). Filler, decap and tap
 cells are light grey.
 
-The design is **signed off**, as release 1.0. `make signoff` rebuilt it from an empty build
-folder in a fresh clone (run r12), and its whole `signoff run --record`
-ended in SIGNOFF PASS (29 checks pass, 5 not applicable with their
-reasons), with `signoff/pending` empty. The run started at commit 6fa5249;
-the hold ECO stage and the views were committed while it ran, and every
-stage's inputs equal those of commit ca264fd, from which the database was
-built. The views that the run built were committed as bf9bf8e before its
-sign-off run compared them, and runs/signoff.csv as e2c9736.
+The design is **signed off**. `make signoff` rebuilt it from an empty
+build folder in a fresh clone of commit cf6cacd (run r14), in one
+uninterrupted run of 4 h 6 min at the Makefile's thread counts. Its whole
+`signoff run --record` ended in SIGNOFF PASS (29 checks pass, 5 not
+applicable with their reasons), and every own check that follows it
+passed, the clock check's insertion and skew targets in every mode among
+them, so `make signoff` exits without an error. The views that the run
+built were committed as 36556fd before its sign-off run compared them, and
+runs/signoff.csv as 78d24ca. `signoff/pending` holds one row, the
+project's own listed interface miss (see below). Release 1.0 was the
+database of run r12.
 
 ## Targets and results
 
-Figures come from run r12 (runs/r12_fanout_limit_rebuild.rst): sign-off
+Figures come from run r14 (runs/r14_clean_rebuild.rst): sign-off
 figures from the whole `signoff run` of `make signoff`, with parasitics that
 it extracts, and clock figures from the own clock check that follows it
 (flow extraction). The DRC deck ran on the windows that signoff draws. The
@@ -45,65 +48,60 @@ The steps now run side by side where they share no files: from a fresh
 clone with the script of ba8f759 all 10 passed in 23 min 18 s, measured while a routing
 job held up to 10 of the machine's 15 cores. Synthesis, floorplan and
 global placement take about 20 minutes of that (global placement 8.9),
-and the early sign-off run 3.5 minutes after it; no idle-machine time was
-taken for this version.
+and the early sign-off run 3.5 minutes after it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | r12 (signoff bench), ca264fd |
-| FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles (fill 2) | r12, ca264fd |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +86.2 ps, FUNC_LINE +139.8 ps, SHIFT +4,576 ps (signoff) | r12, ca264fd |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +6.1 ps in FUNC_SYS and FUNC_LINE), +19.9 ps at SS (signoff) | r12, ca264fd |
-| insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 345.2 ps (FUNC_SYS) and 364.9 ps (FUNC_LINE), clk_sys 315.6, clk_pma 338.5, hclk 330.3; **scan_clk in SHIFT 357.0 ps** (open, own check) | r12, ca264fd |
-| skew within each domain | at most 80 ps | 24.3 to 38.4 ps, scan_clk 70.2 ps (slow corner, routed) | r12, ca264fd |
-| skew between clk_core and its partner at the crossing | at most 80 ps | 51.1 ps (FUNC_SYS), 47.7 ps (FUNC_LINE) | r12, ca264fd |
-| clock-pin slew at TT | at most 60 ps (signoff) | 49.8 ps | r12, ca264fd |
-| slew, capacitance, fanout | Liberty limits (signoff) | no pin over; worst slew 247.1 ps at SS, worst load 19.6 fF at FF | r12, ca264fd |
-| static IR drop per rail | 3% | 1.61% VDD, 1.72% VSS (estimate: register-file power from Liberty and the specification) | r12, ca264fd |
-| outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | r12, ca264fd |
-| routed utilization and size | | 61.2%, 68,290 placed cells, 327,939 um of wire, 674,823 vias, 0 router violations | r12 |
-| routing layers and M7 reservation | M1 to M7, one M7 track in three | 645 of 1,935 M7 tracks reserved (floorplan check, signoff routing) | r12, ca264fd |
-| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | r12, ca264fd |
-| SLVT share | at most 32% of cells | 19.1% routed | r12, ca264fd |
-| power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | r12 |
-| no clk_core pulse under half a clk_sys period | 0.5 ns | narrowest phase 0.500 ns over 68 switches, on the RTL (`make check-clock-switch`) and on the switch cut out of the final netlist (`make check-clock-switch-netlist`) | r12, ca264fd |
-| mode switch with traffic | later traffic matches the model | modeswitch run passes on the RTL and on both netlists from four start states (signoff bench and gatesim) | r12, ca264fd |
-| mutants, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | r12 |
-| coverage | 90% of lines and branches | 99.87% and 99.44% | r12 |
-| size | about 47,000 instances | 53,156 synthesized cells, 68,290 placed cells routed | r12 |
+| line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | r14 (signoff bench), cf6cacd |
+| FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles (fill 2) | r14, cf6cacd |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +89.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps (signoff) | r14, cf6cacd |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS (signoff) | r14, cf6cacd |
+| insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 323.6 ps (FUNC_SYS) and 333.6 ps (FUNC_LINE), clk_sys 298.3, clk_pma 316.7, hclk 317.6, scan_clk in SHIFT 330.4 ps (own check) | r14, cf6cacd |
+| skew within each domain | at most 80 ps | 25.8 to 35.4 ps, scan_clk 58.8 ps (slow corner, routed) | r14, cf6cacd |
+| skew between clk_core and its partner at the crossing | at most 80 ps | 37.3 ps (FUNC_SYS), 29.3 ps (FUNC_LINE) | r14, cf6cacd |
+| clock-pin slew at TT | at most 60 ps (signoff) | 52.2 ps | r14, cf6cacd |
+| slew, capacitance, fanout | Liberty limits (signoff) | no pin over; worst slew 257.2 ps at SS, worst load 19.2 fF at FF | r14, cf6cacd |
+| static IR drop per rail | 3% | 1.61% VDD, 1.72% VSS (estimate: register-file power from Liberty and the specification) | r14, cf6cacd |
+| outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | r14, cf6cacd |
+| routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router violations | r14 |
+| routing layers and M7 reservation | M1 to M7, one M7 track in three | one M7 track in three obstructed or under a strap (floorplan check), no net above M7 (signoff routing) | r14, cf6cacd |
+| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | r14, cf6cacd |
+| SLVT share | at most 32% of cells | 19.2% routed | r14, cf6cacd |
+| power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | r14 |
+| no clk_core pulse under half a clk_sys period | 0.5 ns | narrowest phase 0.500 ns over 68 switches, on the RTL (`make check-clock-switch`) and on the switch cut out of the final netlist (`make check-clock-switch-netlist`) | r14, cf6cacd |
+| mode switch with traffic | later traffic matches the model | modeswitch run passes on the RTL and on both netlists from four start states (signoff bench and gatesim) | r14, cf6cacd |
+| mutants, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | r14 |
+| coverage | 90% of lines and branches | 99.87% and 99.44% | r14 |
+| size | about 47,000 instances | 53,156 synthesized cells, 68,217 placed cells routed | r14 |
 
-Closed: every sign-off class, on one database rebuilt by `make signoff`,
-and on it the own checks for scan shift through every chain, four-state
-reset, SLVT share, clock-switch pulse width (RTL and final netlist),
-floorplan and scan, views, and every check's run on a bad input. Open, and
-listed: the own clock check fails on scan_clk's insertion in SHIFT at the
-slow corner (357.0 ps against the specification's 350 ps; every other
-insertion, skew and crossing target is met), so `make signoff` exits with
-an error although signoff's verdict is PASS; the interface case
-commit_withdrawn_late_wrap1 fails (`make check-interface`, 12 of 13 pass;
-design review L1); and a zero-delay simulation cannot show the mixed
-snapshot of finding L2. The first two stand as the project's own rows in
-`signoff/pending` (named pcs_tx_own, which signoff leaves to the project).
+Closed: every sign-off class, on one database rebuilt by one `make
+signoff` from a clean checkout, and on it every own check: insertion, skew
+and crossing skew in every mode at both corners, scan shift through every
+chain, four-state reset, SLVT share, clock-switch pulse width (RTL and
+final netlist), floorplan and scan, views, and every check's run on a bad
+input. Open, and listed: the interface case commit_withdrawn_late_wrap1
+fails (`make check-interface`, 12 of 13 pass; design review L1), and stands
+as the project's own row in `signoff/pending` (named pcs_tx_own, which
+signoff leaves to the project); a zero-delay simulation cannot show the
+mixed snapshot of finding L2.
 
-## Run r13: scan_clk's insertion
+## Runs r13 and r14: scan_clk's insertion
 
-Run r13 (runs/r13_scan_clk_tree.rst) rebuilds the clock trees from r12's
-placement to close the own clock check's one miss. The data-side clock
+Run r12 met every sign-off class but missed the own clock check's scan_clk
+insertion in SHIFT (357.0 ps against 350 ps). Run r13
+(runs/r13_scan_clk_tree.rst) rebuilt the clock trees: the data-side clock
 gates become ICGx2 SLVT cells before the trees are built, so the builder
 no longer pads clk_core's register branch behind the glitch-free
 multiplexer, and scan_clk's port buffer is a BUFx12f (commit 63563f8).
-After detailed routing (0 violations), the own clock check on the routed
-database reads scan_clk's insertion in SHIFT as 330.5 ps against 350 ps,
-with clk_core at 324.1 and 330.8 ps and the crossing skew at 36.3 and
-28.0 ps. The hold ECO stage then stopped on scan-input paths in SHIFT at
-the fast corner (-8.7 ps after its swaps in the flow's timing). The stage
-now adds routed delay buffers (9b67b16), but their incremental detailed
-route did not converge (518 violations after two passes) and was stopped.
-A whole sign-off run on the routed database before the ECO failed on one
-item only, hold in SHIFT at FF (-4.4 ps, scan_in[0] to
-u_ahb_slave/event_seen[5]/SI, 1 of 15,074 endpoints), with 29 checks
-passed. Until r13 has passed a whole sign-off run, the release and the
-table above stay those of r12.
+That met every clock target after routing, but hold in SHIFT at FF failed
+on the paths from the scan inputs to the chains' first registers (-4.4 ps
+at sign-off), which the flow's merged constraints had not shown to its
+hold repair; the hold ECO's routed delay buffers did not converge in
+incremental detailed routing. The flow's constraints now give the scan
+inputs a hold budget 40 ps tighter than SHIFT (commit cf6cacd), and run
+r14 (runs/r14_clean_rebuild.rst) rebuilt the block with it: the scan-input
+paths read +23.5 ps or more after routing, the ECO stages found nothing to
+do, and sign-off passed.
 
 ## Documents
 
