@@ -83,7 +83,11 @@ input. Open, and listed: the interface case commit_withdrawn_late_wrap1
 fails (`make check-interface`, 12 of 13 pass; design review L1), and stands
 as the project's own row in `signoff/pending` (named pcs_tx_own, which
 signoff leaves to the project); a zero-delay simulation cannot show the
-mixed snapshot of finding L2.
+mixed snapshot of finding L2. A known weakness of the flow: the hold ECO
+stage's last resort, delay buffers routed incrementally, has not been seen
+to finish. In r13 its incremental detailed route swept the whole die and
+was stopped after two passes with 518 violations; in r14 the stage had
+nothing to repair, so that branch did not run.
 
 ## Runs r13 and r14: scan_clk's insertion
 
