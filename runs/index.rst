@@ -152,7 +152,8 @@ database. Area is the standard-cell and macro area that the flow reports.
      - clean rebuild by one ``make signoff`` with the scan inputs' hold
        budget in the flow's constraints; ECO stages with nothing to do;
        whole sign-off (SIGNOFF PASS) and every own check passes
-       (scan_clk 330.4 ps in SHIFT)
+       (scan_clk 330.4 ps in SHIFT); ``--release`` (SIGNOFF PASS),
+       release 1.1
      - +89.8
      - +149.9
      - 0

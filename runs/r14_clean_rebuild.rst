@@ -169,6 +169,17 @@ wrote runs/signoff.csv, not compared). The views that the run built were
 committed (36556fd) before its sign-off run read them, and runs/signoff.csv
 as 78d24ca.
 
+With the run's documents and ``signoff/pending`` without the clock row
+committed (480ac67), ``signoff run signoff/pcs_tx.toml --release -j 8`` on
+the same build ended:
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pcs_tx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This database is release 1.1.
+
 .. list-table::
    :header-rows: 1
 

@@ -23,7 +23,7 @@ markers blue, the rest of the core purple, output FIFO magenta, AHB slave
 teal, active configuration brown, status olive). Filler, decap and tap
 cells are light grey.
 
-The design is **signed off**. `make signoff` rebuilt it from an empty
+The design is **signed off**, as release 1.1. `make signoff` rebuilt it from an empty
 build folder in a fresh clone of commit cf6cacd (run r14), in one
 uninterrupted run of 4 h 6 min at the Makefile's thread counts. Its whole
 `signoff run --record` ended in SIGNOFF PASS (29 checks pass, 5 not
@@ -33,7 +33,7 @@ them, so `make signoff` exits without an error. The views that the run
 built were committed as 36556fd before its sign-off run compared them, and
 runs/signoff.csv as 78d24ca. `signoff/pending` holds one row, the
 project's own listed interface miss (see below). Release 1.0 was the
-database of run r12.
+database of run r12, whose own clock check missed scan_clk's insertion.
 
 ## Targets and results
 
@@ -143,6 +143,18 @@ timing across a hierarchy does not apply.
 
 `build/` is for generated files only. A clean checkout rebuilds everything
 from the committed sources and the installed tools.
+
+## Release 1.1
+
+Release 1.1 is the database of run r14. `signoff run signoff/pcs_tx.toml
+--release -j 8` on that build, from commit 480ac67 (the flow inputs of
+cf6cacd, the views of 36556fd, the figures of the make signoff run in
+78d24ca, and `signoff/pending` without the clock row), ended SIGNOFF PASS
+with 30 checks passed, the record among them (21 figures compared), and
+frozen, antenna, levels and faults not applicable. The tag v1.1 is on the
+commit that records that run. What stays open in the release is listed
+above: the interface findings L1 and L2, and the hold ECO's untried last
+resort.
 
 ## Release 1.0
 
