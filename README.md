@@ -42,13 +42,13 @@ figures from the whole `signoff run` of `make signoff`, with parasitics that
 it extracts, and clock figures from the own clock check that follows it
 (flow extraction). The DRC deck ran on the windows that signoff draws. The
 RTL is frozen at 280f449. CI (`make test` through `.ci/run`, from a fresh
-clone with an empty HOME) passed at commit db604d6 with 10 of 10 steps in
-29.0 minutes on an otherwise idle machine, against an aim of 20 minutes.
-The steps now run side by side where they share no files: from a fresh
-clone with the script of ba8f759 all 10 passed in 23 min 18 s, measured while a routing
-job held up to 10 of the machine's 15 cores. Synthesis, floorplan and
-global placement take about 20 minutes of that (global placement 8.9),
-and the early sign-off run 3.5 minutes after it.
+clone with an empty HOME) passed at commit 4b7facb with 10 of 10 steps in
+20 min 56 s on an otherwise idle machine, against an aim of 20 minutes
+(29.0 minutes at db604d6, before the steps ran side by side). The flow
+through global placement is the critical path at 17.0 minutes (the
+function checks, mutants among them, end beside it after 8.8 minutes), and
+the early sign-off run takes 3.9 minutes after it, beside the checks on
+the placed database.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
