@@ -56,23 +56,40 @@ interface_result() {
   [ "$failing" = "$listed" ]
 }
 
-# Thread budget for the 15 cores: while placement runs, the flow takes 8, the function checks 3 and the
-# simulations 4 (one verilator build at a time). The checks on the placed database start once all of
-# these are done: the early signoff run takes 8, the bad-input checks 4 and the other three 1 each.
+# The ECO configuration is judged on the patched copy that make eco-source writes. A missing target or
+# configuration fails the step.
+eco_function() {
+  local status=0
+  make --no-print-directory eco-source || status=1
+  if [ ! -f signoff/pcs_tx_eco.toml ]; then
+    echo "signoff/pcs_tx_eco.toml does not exist"
+    status=1
+  fi
+  [ "$status" -eq 0 ] || return 1
+  signoff run signoff/pcs_tx_eco.toml --only lock,design,bench -j 3 --out build/signoff/ci-eco
+}
+
+# Thread budget for the 15 cores. Beside the flow, the function checks take 3, the ECO checks 3 and the
+# simulations 4 (one verilator build at a time), while synthesis and the floorplan use one or two. These
+# are done after about 9 minutes, when global placement starts and takes all 15. The placed database is
+# the same at 8 and at 15 threads. The checks on the placed database start when placement ends, without
+# waiting for the others: the early signoff run takes 9 (one for each mode and corner, so that its
+# audits start when the first round ends), the bad-input checks 4 and the other three 1 each.
 run function signoff run signoff/pcs_tx.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/signoff/ci-function &
+
+run eco eco_function &
 
 (run interface make --no-print-directory check-interface
  run interface-negative make --no-print-directory check-interface-negative
  run four_state make --no-print-directory check-xcheck
  run clock_switch make --no-print-directory check-clock-switch) &
 
-step placement make --no-print-directory flow-gpl
-wait
+step placement make --no-print-directory flow-gpl FLOW_CORES=15
 
 # checks on the placed database, each in its own work folder
 database=build/flow/gpl.odb
-run early signoff run signoff/pcs_tx.toml --early "$database" -j 8 --out build/signoff/ci-early &
+run early signoff run signoff/pcs_tx.toml --early "$database" -j 9 --out build/signoff/ci-early &
 run floorplan make --no-print-directory flow-check FLOW_DB="$database" &
 run scan_shift make --no-print-directory check-scan SCAN_DB="$database" &
 run slvt_share make --no-print-directory check-slvt SLVT_DB="$database" &
@@ -87,6 +104,7 @@ step clock_switch result clock_switch
 step slvt_share result slvt_share
 step checks_fail_on_bad_input result checks_fail_on_bad_input
 step function signoff_result function
+step eco signoff_result eco
 step interface interface_result
 
 echo "failed steps:${failures:- none}"
