@@ -72,9 +72,9 @@ eco_function() {
 # Thread budget for the 15 cores. Beside the flow, the function checks take 3, the ECO checks 3 and the
 # simulations 4 (one verilator build at a time), while synthesis and the floorplan use one or two. These
 # are done after about 9 minutes, when global placement starts and takes all 15. The placed database is
-# the same at 8 and at 15 threads. The checks on the placed database start when placement ends, without
-# waiting for the others: the early signoff run takes 9 (one for each mode and corner, so that its
-# audits start when the first round ends), the bad-input checks 4 and the other three 1 each.
+# the same at 8 and at 15 threads. The checks on the placed database start without waiting for the others:
+# the early signoff run takes 9 (one for each mode and corner, so that its audits start after one round),
+# the bad-input checks 4 and the other three 1 each.
 run function signoff run signoff/pcs_tx.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/signoff/ci-function &
 
@@ -85,7 +85,16 @@ run eco eco_function &
  run four_state make --no-print-directory check-xcheck
  run clock_switch make --no-print-directory check-clock-switch) &
 
-step placement make --no-print-directory flow-gpl FLOW_CORES=15
+run placement make --no-print-directory flow-gpl FLOW_CORES=15 &
+placement_job=$!
+
+# Make copies the placed database before it starts the flow's own floorplan and constraint checks, and it
+# echoes that sub-make once the copy is done. The checks below need the database and not those checks, so
+# they start at the echo, or when make ends if it never gets there.
+until grep -q ' flow-check flow-constraints FLOW_DB=' build/signoff/ci-placement.log 2> /dev/null ||
+    ! kill -0 "$placement_job" 2> /dev/null; do
+  sleep 2
+done
 
 # checks on the placed database, each in its own work folder
 database=build/flow/gpl.odb
@@ -96,6 +105,7 @@ run slvt_share make --no-print-directory check-slvt SLVT_DB="$database" &
 run checks_fail_on_bad_input make --no-print-directory check-negative SCAN_DB="$database" &
 wait
 
+step placement result placement
 step early signoff_result early
 step floorplan result floorplan
 step scan_shift result scan_shift
