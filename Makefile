@@ -7,6 +7,7 @@ include flow/views.mk
 include tests/checks.mk
 include tests/clock_switch/clock_switch.mk
 include tests/interface/interface.mk
+include eco/eco.mk
 
 # the test command that CI runs
 test:

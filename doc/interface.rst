@@ -1078,21 +1078,13 @@ Resets that meet a request
        then completed against the cleared bank
    * - ahb_hresetn while a commit is pending
      - The request is withdrawn at once, and no commit-done cause is set.
-       While clk_core runs the order is free, so the commit is applied at a
-       wrap with the bank as written before the reset, or not at all. It is
-       then never applied with the cleared bank. COMMIT can read 1 until the
-       datapath drops its acknowledge, and a write of 1 to COMMIT is ignored
-       until then, so software waits for COMMIT to read 0 and commits again.
-       If clk_core is stopped at the assertion, as in FUNC_LINE with clk_pma
-       stopped, and has already seen the request, it still sees it in its
-       first two cycles after the clock returns. A wrap in either cycle
-       applies the commit with the standby bank as it stands then, provided
-       the request reached clk_core at least one cycle before that wrap, as
-       for every commit. A request that reached clk_core at its last edge
-       before the stop can therefore be applied only by a wrap in the second
-       cycle. The bank applied is the cleared bank, which disables every
-       channel, sets the marker period to 16384 and selects clk_sys, unless
-       software has written the bank since.
+       The order is free. The commit is applied at a wrap with the standby
+       bank as written before the reset, or not at all, in FUNC_SYS and
+       FUNC_LINE and whether clk_core runs or is stopped at the assertion,
+       and never with the cleared bank or a bank written after the reset.
+       COMMIT can read 1 until the datapath drops its acknowledge, and a
+       write of 1 to COMMIT is ignored until then, so software waits for
+       COMMIT to read 0 and commits again.
    * - ahb_hresetn while a snapshot is pending
      - The request is withdrawn, no snapshot-done cause is set, and the
        snapshot registers read 0 until the next snapshot. clk_core may still
@@ -1163,6 +1155,61 @@ Traffic
      - both send on the lane, and its BIP-8 takes the blocks of both, as
        given under Registers
 
+Withdrawn commit cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface cases check a commit withdrawn by ahb_hresetn at each timing
+of the calendar wrap, counted in clk_core edges from the assertion or, with
+clk_pma stopped in FUNC_LINE, from the return of clk_pma. The request has
+either been seen by clk_core for many cycles, or it is late, with the
+synchronizer output rising at the last clk_core edge before the assertion or
+the stop, so that a wrap at the first edge cannot apply it, as given under
+Calendar. Each case accepts both outcomes that Resets that meet a request
+allows, and fails on any other bank, on an apply at an edge other than the
+wrap, on a commit-done cause, and on a STATUS clock select that differs from
+the active bank. The outcomes seen are the same in FUNC_SYS and FUNC_LINE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 22 26
+
+   * - case
+     - wrap at edge
+     - request
+     - clk_pma stopped (commit_withdrawn\_)
+     - clk_core running (commit_withdrawn_running_line\_,
+       commit_withdrawn_running_sys\_)
+   * - wrap1
+     - 1
+     - seen for many cycles
+     - not applied
+     - applied with the bank written before the reset
+   * - wrap2
+     - 2
+     - seen for many cycles
+     - not applied
+     - applied with the bank written before the reset
+   * - wrap3
+     - 3
+     - seen for many cycles
+     - not applied
+     - not applied
+   * - rewritten
+     - 1
+     - seen for many cycles, part of the bank written again after the reset
+     - not applied
+     - applied with the bank written before the reset
+   * - late_wrap1
+     - 1
+     - late
+     - not applied
+     - not applied
+   * - late_wrap2
+     - 2
+     - late
+     - not applied
+     - applied with the bank written before the reset
+
 Resets
 ------
 
@@ -1225,9 +1272,9 @@ crossing, so the MAC waits for mac_ready.
      - IRQ_STATUS, IRQ_ENABLE, INJECT and the request bits are cleared at
        once, and the snapshot registers read 0. The standby bank is cleared
        at the third hclk edge after ahb_hresetn is first sampled low. STATUS
-       reads 0 until the second hclk edge after the release. The active
-       configuration and traffic are untouched, except for a pending commit
-       while clk_core is stopped, as given under Requests that meet.
+       reads 0 until the second hclk edge after the release. Traffic is
+       untouched, and the active configuration changes only when a pending
+       commit is still applied, as given under Requests that meet.
    * - counters and buffers
      - Buffers emptied. Counters, FIFO fill range, BIP-8 and context-valid
        bits cleared. The snapshot registers keep the last copy.

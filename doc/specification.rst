@@ -601,15 +601,57 @@ with wait states. That delay has no reset of its own, so ahb_hresetn must be
 low over at least three hclk edges at power-up. ahb_hresetn is released in
 step with hclk and timed like the other ahb\_ inputs, with no release
 synchronizer, so the slave takes an access in the first cycle after it.
-Traffic and the active configuration are untouched. Commit and snapshot use
-four-phase level handshakes, so a reset on either side can withdraw a request
-but never create one. The request's two-stage synchronizer and the copy edge
-take at most three clk_core cycles (3.84 ns), which is less than the three
-hclk cycles (7.5 ns) before the standby bank is cleared, so a commit that the
-reset withdraws can never copy the cleared bank. The hclk synchronizers of
-the acknowledges and of the event counters keep their state through
-ahb_hresetn, so a withdrawn request is not raised again while the datapath
-still acknowledges it, and the reset shows as no event.
+Traffic is untouched. Commit and snapshot use four-phase level handshakes, so
+a reset on either side can withdraw a request but never create one. The hclk
+synchronizers of the acknowledges and of the event counters keep their state
+through ahb_hresetn, so a withdrawn request is not raised again while the
+datapath still acknowledges it, and the reset shows as no event.
+
+A commit that ahb_hresetn withdraws is applied at a wrap with the standby bank
+as written before the reset, or not at all. The request flag in hclk falls at
+once, but clk_core holds its own copy in the two stages of the request
+synchronizer (u_config_active/u_commit_req_sync), and a clock edge is needed
+to clear them. With clk_core running they fall within three clk_core edges of
+the assertion (3.84 ns in FUNC_LINE), so only a wrap at one of those edges can
+still apply the commit, and it copies the bank as written before the reset,
+since the bank is cleared no sooner than 7.5 ns after the assertion. With
+clk_core stopped, as in FUNC_LINE with clk_pma stopped, the stages would keep
+the request until the clock returns, and a wrap in its first two cycles would
+copy the cleared bank.
+
+The delayed clear therefore also clears both stages asynchronously. The clear
+is reset_delay[2] of the AHB slave, which rises at the third hclk edge after
+ahb_hresetn is asserted, one edge before the standby bank is cleared, and
+falls at the fourth edge after the release. It is taken straight from
+the flop, so it cannot glitch, and scan_mode holds it inactive like every
+internal reset. The third hclk edge comes at least 5.0 ns after the
+assertion, so with clk_core running the clear finds both stages at 0 and
+changes no flop. The apply term and the enable of the active bank's clock
+gate therefore never fall between clk_core edges, which could load part of
+the bank. With clk_core stopped the clear removes the request before the
+clock returns, and the bank is cleared a whole hclk cycle later, which the
+crossing's 1.0 ns bound keeps in order.
+
+The release of the clear is not synchronized to clk_core. At the first
+clk_core edge after the release the last stage still samples the cleared
+first stage, so it cannot change, and a first stage that the release meets in
+its recovery window resolves as the first stage of any synchronizer does. A
+reset synchronizer would add two flops to the routed design and change
+nothing. A request made after the release waits in hclk until the clear has
+fallen.
+
+One hazard remains. If clk_core returns while it holds the request, and its
+first or second edge is a wrap at which the request would be applied, the
+clear can reach the apply logic just as that edge arrives. The bank's clock
+gate can then pass a short pulse, or the acknowledge, the reconfiguration
+pulses and the bank can disagree, so part of the bank may be loaded. This
+needs ahb_hresetn during a commit that clk_core has taken, clk_pma stopped
+before the commit was applied, clk_pma returning within the apply path's
+delay (a few hundred picoseconds) of the clear, which follows the third hclk
+edge (5.0 to 7.5 ns after the assertion) by at most 1.0 ns, and a wrap in
+one of the two cycles after the return. The hazard is accepted, because a
+later commit repairs the bank, and software avoids it by not resetting the
+AHB interface during a commit while clk_pma is stopped.
 
 In scan_mode every internal reset is held inactive.
 
@@ -647,6 +689,12 @@ In scan_mode every internal reset is held inactive.
      - asynchronous
      - asynchronous
      - four-phase commit request qualifies the copy at a calendar wrap
+   * - hclk to clk_core
+     - withdrawal of the commit request (reset_delay[2])
+     - asynchronous
+     - asynchronous
+     - asynchronous clear of both request synchronizer stages, released
+       without a synchronizer
    * - hclk to clk_sys
      - INJECT bit
      - asynchronous
@@ -1314,8 +1362,11 @@ runs cannot place exactly.
        times at every phase of clk_pma against clk_sys, with no clk_core
        phase under 0.5 ns. The netlist version cuts the same cells, with
        their tree buffers, out of the routed netlist.
-   * - interface cases
-     - a commit withdrawn by ahb_hresetn while clk_core is stopped, a
-       datapath reset at the edge that loads a snapshot, and an entry sent
-       without a credit 0 to 3 cycles before the credit returns, each
-       against the outcome that the interface specification states
+   * - interface cases (RTL and netlist)
+     - a commit withdrawn by ahb_hresetn at each timing of the wrap, with
+       clk_core stopped (FUNC_LINE with clk_pma stopped) and running (FUNC_SYS
+       and FUNC_LINE), a datapath reset at the edge that loads a snapshot, and
+       an entry sent without a credit 0 to 3 cycles before the credit
+       returns, each against the outcome that the interface specification
+       states. The netlist version runs the same testbench on a synthesized
+       or final netlist, with the registers that it reads found by name.
