@@ -3,9 +3,9 @@ eco_patch = $(CURDIR)/eco/commit_withdraw.patch
 
 .PHONY: eco-source
 
-# Release 1.1's committed tree with the functional ECO applied, in which the frozen make targets run
-# unchanged ($(MAKE) -C build/eco/source check-interface). The copy is made afresh each time, but
-# keeps its own build folder, so that a synthesis run in it survives.
+# The committed tree with the functional ECO applied, in which the frozen make targets run unchanged
+# ($(MAKE) -C build/eco/source check-interface). The copy is made afresh each time, but keeps its own
+# build folder, so that a synthesis run in it survives. A patch that needs fuzz counts as not applying.
 eco-source:
 	rm -rf $(eco_source).new
 	mkdir -p $(eco_source).new
