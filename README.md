@@ -41,14 +41,7 @@ Figures come from run r14 (runs/r14_clean_rebuild.rst): sign-off
 figures from the whole `signoff run` of `make signoff`, with parasitics that
 it extracts, and clock figures from the own clock check that follows it
 (flow extraction). The DRC deck ran on the windows that signoff draws. The
-RTL is frozen at 280f449. CI (`make test` through `.ci/run`, from a fresh
-clone with an empty HOME) passed at commit 4b7facb with 10 of 10 steps in
-20 min 56 s on an otherwise idle machine, against an aim of 20 minutes
-(29.0 minutes at db604d6, before the steps ran side by side). The flow
-through global placement is the critical path at 17.0 minutes (the
-function checks, mutants among them, end beside it after 8.8 minutes), and
-the early sign-off run takes 3.9 minutes after it, beside the checks on
-the placed database.
+RTL is frozen at 280f449.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -129,7 +122,7 @@ timing across a hierarchy does not apply.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutants checks, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks and their runs on bad inputs |
+| `make test` | the test command that CI runs (`.ci/run`): signoff's lock, design, bench, coverage and mutants checks, the ECO configuration's lock, design and bench checks, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks and their runs on bad inputs |
 | `make bench` | the testbench on the RTL through signoff |
 | `make flow-place` | synthesis, floorplan, scan, power grid and placement under `build/flow` |
 | `make flow-route` | from placement on: clock trees, global and detailed routing, the slew and hold ECO stages, final report, GDS and the routed picture |
@@ -143,6 +136,46 @@ timing across a hierarchy does not apply.
 
 `build/` is for generated files only. A clean checkout rebuilds everything
 from the committed sources and the installed tools.
+
+## CI
+
+CI runs `make test` through `.ci/run` from a fresh clone with an empty
+HOME, and aims at 20 minutes. `.ci/run` needs only PATH, because
+flow/flow.mk sets FLOW_HOME to /opt/orfs/flow when it is missing and
+signoff does the same for FLOW_HOME and PDK_ROOT. The flow through global
+placement is the critical path. The function checks, the ECO
+configuration's lock, design and bench checks on the patched copy that
+`make eco-source` writes, and the simulations run beside it. The checks on
+the placed database start as soon as make has copied it, beside the flow's
+own floorplan and constraint checks, and the early sign-off run takes nine
+jobs, one for each mode and corner, so that its audits start after one
+round.
+
+CI places at 15 threads, where `make signoff` places at 8. The placed
+database (`build/flow/gpl.odb`) of the fresh-clone runs at 895574f and
+17a5dcd was identical, byte for byte, to that of the 8-thread run at
+4b7facb, so the thread count does not change it.
+
+The table gives the time from the start of CI at which each point was
+reached. The run at 4b7facb had the machine to itself. The run at 17a5dcd
+shared it with a routing run at 10 threads and other flows, at a
+one-minute load average of 16 to 23 on 15 cores, so its times are
+pessimistic and do not show the idle figure.
+
+| point in the run | 4b7facb, idle | 17a5dcd, load 16 to 23 |
+|---|---|---|
+| synthesis done | 4:12 | 5:40 |
+| floorplan with scan insertion done | 7:00 | 9:09 |
+| placed database copied | 17:01 | 23:50 |
+| flow's floorplan and constraint checks done | 17:52 | 25:06 |
+| function checks done | 8:50 | 11:00 |
+| early sign-off run done, end of CI | 20:56 | 27:21 |
+| from the placed database to the end | 3:55 | 3:31 |
+| steps passed | 10 of 10 | 10 of 11 |
+
+At 17a5dcd the ECO step failed, as a check that cannot run must, because
+neither the `eco-source` target nor signoff/pcs_tx_eco.toml was committed
+yet. The other ten steps passed.
 
 ## Release 1.1
 
