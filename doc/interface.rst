@@ -1081,10 +1081,33 @@ Resets that meet a request
        The order is free. The commit is applied at a wrap with the standby
        bank as written before the reset, or not at all, in FUNC_SYS and
        FUNC_LINE and whether clk_core runs or is stopped at the assertion,
-       and never with the cleared bank or a bank written after the reset.
-       COMMIT can read 1 until the datapath drops its acknowledge, and a
-       write of 1 to COMMIT is ignored until then, so software waits for
-       COMMIT to read 0 and commits again.
+       except in the one timing given below. It is never applied with the
+       cleared bank or a bank written after the reset. COMMIT can read 1
+       until the datapath drops its acknowledge, and a write of 1 to COMMIT
+       is ignored until then, so software waits for COMMIT to read 0 and
+       commits again.
+
+       A hazard remains in one timing, in which part of the bank may be
+       loaded. It needs clk_core stopped at the assertion after it has seen
+       the request, and its clock returning so that a wrap that would apply
+       the commit meets the withdrawal. The withdrawal reaches clk_core at
+       most 1.0 ns after the third rising hclk edge that samples ahb_hresetn
+       low. For a wrap at the first clk_core edge after the return, the
+       clock must return within a few hundred picoseconds of that arrival.
+       For a wrap at the second edge, the window is one clk_core period
+       earlier (1.28 ns in FUNC_LINE, 1.0 ns in FUNC_SYS). The active
+       configuration can then mix the bank active before with the bank
+       written before the reset, and a channel whose configuration changed
+       can keep running without the restart that a commit gives it.
+
+       Software avoids the hazard by not asserting ahb_hresetn while COMMIT
+       reads 1 and the clock that clk_core runs on is stopped. Where that
+       cannot be ruled out, software recovers by committing with every
+       channel that the withdrawn commit would have changed disabled, and
+       then committing again with those channels enabled. Committing the
+       wanted bank once is not enough, because a commit restarts only the
+       channels whose enable, type or first lane differ from the active
+       configuration.
    * - ahb_hresetn while a snapshot is pending
      - The request is withdrawn, no snapshot-done cause is set, and the
        snapshot registers read 0 until the next snapshot. clk_core may still
@@ -1160,23 +1183,32 @@ Withdrawn commit cases
 
 The interface cases check a commit withdrawn by ahb_hresetn at each timing
 of the calendar wrap, counted in clk_core edges from the assertion or, with
-clk_pma stopped in FUNC_LINE, from the return of clk_pma. The request has
-either been seen by clk_core for many cycles, or it is late, with the
-synchronizer output rising at the last clk_core edge before the assertion or
-the stop, so that a wrap at the first edge cannot apply it, as given under
-Calendar. Each case accepts both outcomes that Resets that meet a request
-allows, and fails on any other bank, on an apply at an edge other than the
-wrap, on a commit-done cause, and on a STATUS clock select that differs from
-the active bank. The outcomes seen are the same in FUNC_SYS and FUNC_LINE.
+clk_pma stopped in FUNC_LINE, from the return of clk_pma. A stopped clk_pma
+returns either after the release, once the withdrawal has reached clk_core,
+or 2.0 ns after the assertion. In the second case the first three clk_core
+edges come 2.0, 3.28 and 4.56 ns after the assertion, and the third rising
+hclk edge that samples ahb_hresetn low comes at 6.6 ns. Neither return
+falls in the window of the hazard given under Resets that meet a request.
+The request has either been seen by clk_core for many cycles, or it is late,
+with the synchronizer output rising at the last clk_core edge before the
+assertion or the stop, so that a wrap at the first edge cannot apply it, as
+given under Calendar. Each case accepts both outcomes that Resets that meet
+a request allows, and fails on any other bank, on an apply at an edge other
+than the wrap, on a commit-done cause, and on a STATUS clock select that
+differs from the active bank. The outcomes seen are the same in FUNC_SYS and
+FUNC_LINE, and the same with clk_pma back before the withdrawal as with
+clk_core running.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 28 22 26
+   :widths: 12 8 22 18 20 20
 
    * - case
      - wrap at edge
      - request
-     - clk_pma stopped (commit_withdrawn\_)
+     - clk_pma stopped, back after the release (commit_withdrawn\_)
+     - clk_pma stopped, back 2.0 ns after the assertion
+       (commit_withdrawn_early_return\_)
      - clk_core running (commit_withdrawn_running_line\_,
        commit_withdrawn_running_sys\_)
    * - wrap1
@@ -1184,30 +1216,36 @@ the active bank. The outcomes seen are the same in FUNC_SYS and FUNC_LINE.
      - seen for many cycles
      - not applied
      - applied with the bank written before the reset
+     - applied with the bank written before the reset
    * - wrap2
      - 2
      - seen for many cycles
      - not applied
+     - applied with the bank written before the reset
      - applied with the bank written before the reset
    * - wrap3
      - 3
      - seen for many cycles
      - not applied
      - not applied
+     - not applied
    * - rewritten
      - 1
      - seen for many cycles, part of the bank written again after the reset
      - not applied
+     - not run, since the wrap comes before the rewrite
      - applied with the bank written before the reset
    * - late_wrap1
      - 1
      - late
      - not applied
      - not applied
+     - not applied
    * - late_wrap2
      - 2
      - late
      - not applied
+     - applied with the bank written before the reset
      - applied with the bank written before the reset
 
 Resets

@@ -608,10 +608,11 @@ through ahb_hresetn, so a withdrawn request is not raised again while the
 datapath still acknowledges it, and the reset shows as no event.
 
 A commit that ahb_hresetn withdraws is applied at a wrap with the standby bank
-as written before the reset, or not at all. The request flag in hclk falls at
-once, but clk_core holds its own copy in the two stages of the request
-synchronizer (u_config_active/u_commit_req_sync), and a clock edge is needed
-to clear them. With clk_core running they fall within three clk_core edges of
+as written before the reset, or not at all, apart from the one hazard given
+at the end of this section. The request flag in hclk falls at once, but
+clk_core holds its own copy in the two stages of the request synchronizer
+(u_config_active/u_commit_req_sync), and a clock edge is needed to clear
+them. With clk_core running they fall within three clk_core edges of
 the assertion (3.84 ns in FUNC_LINE), so only a wrap at one of those edges can
 still apply the commit, and it copies the bank as written before the reset,
 since the bank is cleared no sooner than 7.5 ns after the assertion. With
@@ -628,9 +629,12 @@ internal reset. The third hclk edge comes at least 5.0 ns after the
 assertion, so with clk_core running the clear finds both stages at 0 and
 changes no flop. The apply term and the enable of the active bank's clock
 gate therefore never fall between clk_core edges, which could load part of
-the bank. With clk_core stopped the clear removes the request before the
-clock returns, and the bank is cleared a whole hclk cycle later, which the
-crossing's 1.0 ns bound keeps in order.
+the bank. With clk_core stopped, a clock that returns after the clear finds
+the request removed, and the bank is cleared a whole hclk cycle later, which
+the crossing's 1.0 ns bound keeps in order. A clock that returns before the
+clear drops the request at its second edge, as a running clock does, and a
+wrap at its first or second edge that comes ahead of the clear copies the
+bank as written before the reset.
 
 The release of the clear is not synchronized to clk_core. At the first
 clk_core edge after the release the last stage still samples the cleared
@@ -645,13 +649,28 @@ first or second edge is a wrap at which the request would be applied, the
 clear can reach the apply logic just as that edge arrives. The bank's clock
 gate can then pass a short pulse, or the acknowledge, the reconfiguration
 pulses and the bank can disagree, so part of the bank may be loaded. This
-needs ahb_hresetn during a commit that clk_core has taken, clk_pma stopped
-before the commit was applied, clk_pma returning within the apply path's
-delay (a few hundred picoseconds) of the clear, which follows the third hclk
-edge (5.0 to 7.5 ns after the assertion) by at most 1.0 ns, and a wrap in
-one of the two cycles after the return. The hazard is accepted, because a
-later commit repairs the bank, and software avoids it by not resetting the
-AHB interface during a commit while clk_pma is stopped.
+needs ahb_hresetn during a commit that clk_core has taken, and clk_core
+stopped before the commit was applied. The clear reaches the synchronizer 5.0
+to 8.5 ns after the assertion, at most 1.0 ns after the third hclk edge.
+For a wrap at the first edge after the return, the clock must return within
+the apply path's delay of that arrival. For a wrap at the second edge, the
+window is one clk_core period earlier (1.28 ns in FUNC_LINE, 1.0 ns in
+FUNC_SYS). The apply path runs from the clear through the last stage's
+output to the apply term, the bank's clock gate and the acknowledge and
+reconfiguration flops. Its delay is estimated at a few hundred picoseconds
+and is not timed, because OpenSTA leaves the clear-to-output arcs of flops
+disabled by default.
+
+The RTL is not changed for this hazard, because any asynchronous clear that
+feeds a synchronous enable has such a window. A later commit reloads the whole
+bank, but it does not restart a channel whose configuration was loaded without
+its reconfiguration pulse. The change mask compares the standby bank with the
+active one, so committing the same bank again finds no change for that
+channel. Software avoids the hazard by not asserting ahb_hresetn during a
+commit while clk_core is stopped. Where that cannot be ruled out, it
+commits once with every channel that the withdrawn commit would have changed
+disabled, and then again with those channels enabled, as the interface
+specification states under Resets that meet a request.
 
 In scan_mode every internal reset is held inactive.
 
@@ -1364,9 +1383,10 @@ runs cannot place exactly.
        their tree buffers, out of the routed netlist.
    * - interface cases (RTL and netlist)
      - a commit withdrawn by ahb_hresetn at each timing of the wrap, with
-       clk_core stopped (FUNC_LINE with clk_pma stopped) and running (FUNC_SYS
-       and FUNC_LINE), a datapath reset at the edge that loads a snapshot, and
-       an entry sent without a credit 0 to 3 cycles before the credit
-       returns, each against the outcome that the interface specification
+       clk_core stopped (FUNC_LINE with clk_pma stopped, returning after the
+       clear or before it) and running (FUNC_SYS and FUNC_LINE), a datapath
+       reset at the edge that loads a snapshot, and an entry sent without a
+       credit 0 to 3 cycles before the credit returns, each against the
+       outcome that the interface specification
        states. The netlist version runs the same testbench on a synthesized
        or final netlist, with the registers that it reads found by name.

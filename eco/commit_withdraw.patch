@@ -182,7 +182,7 @@ index 35400bd..fdefd96 100644
 +  end
 +endmodule
 diff --git a/tests/interface/commit_withdrawn.svh b/tests/interface/commit_withdrawn.svh
-index 7a8d992..65d2628 100644
+index 7a8d992..a12b777 100644
 --- a/tests/interface/commit_withdrawn.svh
 +++ b/tests/interface/commit_withdrawn.svh
 @@ -1,91 +1,135 @@
@@ -390,7 +390,7 @@ index 7a8d992..65d2628 100644
      read_register(ADDR_CTRL, value);
      if (value != 32'h0)
        setup_failed("CTRL not cleared by ahb_hresetn");
-@@ -113,66 +157,164 @@
+@@ -113,66 +157,206 @@
        if (rewrite_error || standby_bank() != rewritten_bank)
          setup_failed("standby bank not rewritten after ahb_hresetn");
      end
@@ -410,11 +410,12 @@ index 7a8d992..65d2628 100644
 -    bank = active_bank();
 +  // A commit pending in clk_core when ahb_hresetn withdraws it. The calendar wraps at the clk_core
 +  // edge wrap_cycle after the assertion, or with stopped set, after clk_pma returns in FUNC_LINE.
-+  // With late set the synchronizer output rises at the last edge before that, and with rewrite set
-+  // software writes part of the bank again after the reset. With clk_core running in FUNC_SYS the
-+  // pacer and the FIFO's high mark can move the wrap, and an attempt that misses the timing is
-+  // repeated with a new bank.
-+  task automatic commit_withdrawn(int wrap_cycle, bit late, bit rewrite, bit stopped, bit line);
++  // clk_pma returns after the clear of the request, or with early set, before it. With late set the
++  // synchronizer output rises at the last edge before that, and with rewrite set software writes
++  // part of the bank again after the reset. With clk_core running in FUNC_SYS the pacer and the
++  // FIFO's high mark can move the wrap, and an attempt that misses the timing is repeated with a
++  // new bank.
++  task automatic commit_withdrawn(int wrap_cycle, bit late, bit rewrite, bit stopped, bit line, bit early = 0);
 +    bank_t before_bank;
 +    bank_t carried_bank;
 +    bank_t rewritten_bank;
@@ -428,6 +429,10 @@ index 7a8d992..65d2628 100644
 +    logic [31:0] value;
 +    logic [1:0] expected_status;
 +    int count;
++    realtime assertion_time;
++    realtime return_delay;
++    realtime clear_time;
++    realtime wrap_time;
 +    string reference;
 +    string situation;
 +
@@ -446,7 +451,9 @@ index 7a8d992..65d2628 100644
 -      expected_bank = rewrite ? rewritten_bank : cleared_bank();
 -      expected_edge = wrap_cycle;
 +    reference = stopped ? "the restart" : "the assertion";
-+    if (stopped)
++    if (stopped && early)
++      situation = "FUNC_LINE with clk_pma stopped and returning before the clear";
++    else if (stopped)
 +      situation = "FUNC_LINE with clk_pma stopped";
 +    else
 +      situation = line ? "FUNC_LINE, clk_core running" : "FUNC_SYS, clk_core running";
@@ -501,14 +508,49 @@ index 7a8d992..65d2628 100644
 +        $display("- clk_pma stopped at slot %0d of round 4, the synchronizer output %s", probe_slot,
 +                 late ? "rose at the last edge" : "high for many cycles");
 +
-+        // withdraw the request, then wait for the delayed clear of the standby bank
-+        ahb_reset(4);
-+        check_cleared_and_rewrite(rewrite, rewritten_bank);
++        if (early) begin
++          // clk_pma returns 2.0 ns after the assertion, before reset_delay[2] clears the request
++          // at the third hclk edge (6.6 ns). clk_core then drops the request itself, as when it runs.
++          @(posedge hclk);
++          #0.9;
++          assert_ahb_reset();
++          assertion_time = $realtime;
++          return_delay = 2.0;
++          fork
++            begin
++              repeat (3)
++                @(posedge hclk);
++              clear_time = $realtime;
++              release_ahb_reset(1);
++              check_cleared_and_rewrite(rewrite, rewritten_bank);
++            end
++            begin
++              #(return_delay);
++              start_core_clock();
++              fork
++                watch_wraps(before_bank, wrap_edge, applied_edge);
++                begin
++                  @(posedge probe_clk_core iff probe_cal_wrap);
++                  wrap_time = $realtime;
++                end
++              join
++            end
++          join
++          if (wrap_time >= clear_time)
++            setup_failed($sformatf("the wrap at %0.2f ns does not come before the clear at %0.2f ns", wrap_time, clear_time));
++          $display("- after ahb_hresetn, clk_pma returned at %0.2f ns, the wrap came at %0.2f ns and the clear at %0.2f ns",
++                   return_delay, wrap_time - assertion_time, clear_time - assertion_time);
++        end
++        else begin
++          // withdraw the request, then wait for the delayed clear of the standby bank
++          ahb_reset(4);
++          check_cleared_and_rewrite(rewrite, rewritten_bank);
 +
-+        // restart, and watch the next two wraps
-+        #3.7;
-+        start_core_clock();
-+        watch_wraps(before_bank, wrap_edge, applied_edge);
++          // restart, and watch the next two wraps
++          #3.7;
++          start_core_clock();
++          watch_wraps(before_bank, wrap_edge, applied_edge);
++        end
 +      end
 +      else begin
 +        check_request(late);
@@ -645,10 +687,10 @@ index ee6e271..d3b6e17 100644
 +check-interface-netlist:
 +	bash tests/interface/interface.sh $(CHECK_WORK)/interface_netlist right $(abspath $(INTERFACE_NETLIST))
 diff --git a/tests/interface/interface.sh b/tests/interface/interface.sh
-index 086656c..ceaec54 100755
+index 086656c..e5f930a 100755
 --- a/tests/interface/interface.sh
 +++ b/tests/interface/interface.sh
-@@ -4,29 +4,49 @@ cd "$(dirname "$0")/../.."
+@@ -4,29 +4,51 @@ cd "$(dirname "$0")/../.."
  
  work=${1:-build/checks/interface}
  expectation=${2:-right}
@@ -656,6 +698,8 @@ index 086656c..ceaec54 100755
  kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
  cases="commit_withdrawn_wrap1 commit_withdrawn_wrap2 commit_withdrawn_wrap3 commit_withdrawn_rewritten
    commit_withdrawn_late_wrap1 commit_withdrawn_late_wrap2
++  commit_withdrawn_early_return_wrap1 commit_withdrawn_early_return_wrap2 commit_withdrawn_early_return_wrap3
++  commit_withdrawn_early_return_late_wrap1 commit_withdrawn_early_return_late_wrap2
 +  commit_withdrawn_running_line_wrap1 commit_withdrawn_running_line_wrap2 commit_withdrawn_running_line_wrap3
 +  commit_withdrawn_running_line_rewritten commit_withdrawn_running_line_late_wrap1 commit_withdrawn_running_line_late_wrap2
 +  commit_withdrawn_running_sys_wrap1 commit_withdrawn_running_sys_wrap2 commit_withdrawn_running_sys_wrap3
@@ -713,7 +757,7 @@ index 086656c..ceaec54 100755
  if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY \
      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-split 5000 \
 diff --git a/tests/interface/interface_tb.sv b/tests/interface/interface_tb.sv
-index 4750c25..8cc2791 100644
+index 4750c25..9db5d5f 100644
 --- a/tests/interface/interface_tb.sv
 +++ b/tests/interface/interface_tb.sv
 @@ -88,13 +88,23 @@ module interface_tb;
@@ -767,7 +811,7 @@ index 4750c25..8cc2791 100644
    endfunction
  
    // resets
-@@ -345,20 +359,32 @@ module interface_tb;
+@@ -345,20 +359,37 @@ module interface_tb;
        $display("- expectations deliberately wrong, every check must fail");
  
      case (case_name)
@@ -791,6 +835,11 @@ index 4750c25..8cc2791 100644
 +      "commit_withdrawn_rewritten":               commit_withdrawn(1, 0, 1, 1, 1);
 +      "commit_withdrawn_late_wrap1":              commit_withdrawn(1, 1, 0, 1, 1);
 +      "commit_withdrawn_late_wrap2":              commit_withdrawn(2, 1, 0, 1, 1);
++      "commit_withdrawn_early_return_wrap1":      commit_withdrawn(1, 0, 0, 1, 1, 1);
++      "commit_withdrawn_early_return_wrap2":      commit_withdrawn(2, 0, 0, 1, 1, 1);
++      "commit_withdrawn_early_return_wrap3":      commit_withdrawn(3, 0, 0, 1, 1, 1);
++      "commit_withdrawn_early_return_late_wrap1": commit_withdrawn(1, 1, 0, 1, 1, 1);
++      "commit_withdrawn_early_return_late_wrap2": commit_withdrawn(2, 1, 0, 1, 1, 1);
 +      "commit_withdrawn_running_line_wrap1":      commit_withdrawn(1, 0, 0, 0, 1);
 +      "commit_withdrawn_running_line_wrap2":      commit_withdrawn(2, 0, 0, 0, 1);
 +      "commit_withdrawn_running_line_wrap3":      commit_withdrawn(3, 0, 0, 0, 1);
