@@ -152,30 +152,27 @@ jobs, one for each mode and corner, so that its audits start after one
 round.
 
 CI places at 15 threads, where `make signoff` places at 8. The placed
-database (`build/flow/gpl.odb`) of the fresh-clone runs at 895574f and
-17a5dcd was identical, byte for byte, to that of the 8-thread run at
-4b7facb, so the thread count does not change it.
+database (`build/flow/gpl.odb`) of the fresh-clone runs at 895574f,
+17a5dcd and 8e0fa89 was identical, byte for byte, to that of the 8-thread
+run at 4b7facb, so the thread count does not change it.
 
 The table gives the time from the start of CI at which each point was
-reached. The run at 4b7facb had the machine to itself. The run at 17a5dcd
+reached. The run at 4b7facb had the machine to itself. The run at 8e0fa89
 shared it with a routing run at 10 threads and other flows, at a
-one-minute load average of 16 to 23 on 15 cores, so its times are
+one-minute load average of 12 to 24 on 15 cores, so its times are
 pessimistic and do not show the idle figure.
 
-| point in the run | 4b7facb, idle | 17a5dcd, load 16 to 23 |
+| point in the run | 4b7facb, idle | 8e0fa89, load 12 to 24 |
 |---|---|---|
-| synthesis done | 4:12 | 5:40 |
-| floorplan with scan insertion done | 7:00 | 9:09 |
-| placed database copied | 17:01 | 23:50 |
-| flow's floorplan and constraint checks done | 17:52 | 25:06 |
-| function checks done | 8:50 | 11:00 |
-| early sign-off run done, end of CI | 20:56 | 27:21 |
-| from the placed database to the end | 3:55 | 3:31 |
-| steps passed | 10 of 10 | 10 of 11 |
-
-At 17a5dcd the ECO step failed, as a check that cannot run must, because
-neither the `eco-source` target nor signoff/pcs_tx_eco.toml was committed
-yet. The other ten steps passed.
+| synthesis done | 4:12 | 5:45 |
+| floorplan with scan insertion done | 7:00 | 9:05 |
+| placed database copied | 17:01 | 24:15 |
+| flow's floorplan and constraint checks done | 17:52 | 25:41 |
+| ECO configuration's checks done | not run | 2:47 |
+| function checks done | 8:50 | 10:58 |
+| early sign-off run done, end of CI | 20:56 | 27:56 |
+| from the placed database to the end | 3:55 | 3:41 |
+| steps passed | 10 of 10 | 11 of 11 |
 
 ## Release 1.1
 
