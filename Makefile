@@ -8,6 +8,7 @@ include tests/checks.mk
 include tests/clock_switch/clock_switch.mk
 include tests/interface/interface.mk
 include eco/eco.mk
+include eco/physical.mk
 
 # the test command that CI runs
 test:
@@ -37,7 +38,11 @@ fifo-model:
 	python3 model/fifo_cycle_model.py --cycles 30000 --seeds 3 --marks 11 14 | tee build/model/fifo_cycle_model.txt
 
 # Rebuilds to GDS from a clean checkout, builds the hand-off views, then runs the whole sign-off and the
-# own checks on the final database. Every step runs, and the target fails if any of them failed.
+# own checks on the final database; then the same for the functional ECO on that database (release 1.2).
+# Every step runs, and the target fails if any of them failed.
+eco_checks = $(MAKE) --no-print-directory -C $(eco_source) CHECK_WORK=$(CURDIR)/build/checks/eco
+function_db = $(FLOW_WORK)/function.odb
+
 signoff:
 	$(MAKE) --no-print-directory flow-route
 	status=0; \
@@ -56,4 +61,18 @@ signoff:
 	$(MAKE) --no-print-directory check-views-negative || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist-negative || status=1; \
+	$(MAKE) --no-print-directory eco-flow || exit 1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	signoff run signoff/pcs_tx_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory flow-clocks FLOW_DB=$(function_db) FLOW_PROPAGATED=1 \
+	  FLOW_SPEF=$(function_results)/6_final.spef FLOW_TIMING=$(FLOW_WORK)/function_timing || status=1; \
+	$(MAKE) --no-print-directory flow-check FLOW_DB=$(function_db) || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(function_db) CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(function_db) || status=1; \
+	$(MAKE) --no-print-directory check-negative-clocks CLOCK_DB=$(function_db) CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_OUT=$(FLOW_WORK)/views_eco || status=1; \
+	$(MAKE) --no-print-directory check-views-negative VIEWS_OUT=$(FLOW_WORK)/views_eco CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
+	$(MAKE) --no-print-directory check-clock-switch-netlist NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
+	$(MAKE) --no-print-directory check-clock-switch-netlist-negative NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
+	$(eco_checks) check-xcheck check-clock-switch || status=1; \
 	exit $$status

@@ -1299,6 +1299,62 @@ Targets
      - with the group idle, no clk_core pulse narrower than 0.5 ns, and later
        traffic matches the reference model
 
+Functional ECO
+--------------
+
+Release 1.2 carries the withdrawn-commit fix of the Resets and crossings
+section as a functional ECO on release 1.1's routed database. Release 1.1's
+RTL and scripts are unchanged, so that make rebuilds its database. The RTL
+and test change is a patch that make applies to a copy of the tree, and the
+copy is synthesized with the frozen synthesis script.
+
+Release 1.1 has no spare cells, so the change is placed and routed. The
+ECO's netlist differs from release 1.1's in the registers whose inputs the
+patch changes, found by simulating both netlists from the same random values
+at every register output and port, and only those registers' fan-in cones
+are copied in. Release 1.1's netlist and the patched netlist differ in two
+registers, the two stages of clk_core's commit request synchronizer, whose
+asynchronous clear takes a cone of five gates (the withdrawal from the AHB
+slave, scan_mode, and the datapath reset). Gate and net names of the two
+netlists do not match, so the cone's inputs are found by the register or
+port that drives them.
+
+Each new cell is placed in the fill space next to the register whose cone it
+serves, with every start cell fixed. Only the nets whose pins change are
+routed again, together with the nets whose wiring runs within 0.5 um of a
+new or changed cell, where held wiring could leave a pin without access. The
+router sees every other net as fixed wiring. The slew and hold stages of the
+flow then run as after routing.
+
+The ECO's targets follow from the cone. They are checked by the ECO's
+sign-off configuration, with every timing, clock, power, drop and layout
+limit of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - target
+     - derivation
+   * - cells added
+     - at most 15
+     - five cone gates, and up to ten buffers from the slew and hold stages
+   * - start cells moved
+     - 0
+     - every start cell is fixed during legalization
+   * - nets routed again
+     - at most 200
+     - nine nets whose pins change, and the wiring within 0.5 um of seven
+       changed or new cells (about 18 nets per cell at this density)
+   * - ports, pins, outline, clock tree
+     - unchanged
+     - the [frozen] table of the ECO's sign-off configuration
+
+A register that an ECO adds joins the scan chain of the register whose clock
+leaf it shares, right ahead of it, with a multiplexer in front of D for a flop
+with an asynchronous reset. The release 1.2 change adds no register.
+
 Verification
 ------------
 

@@ -4,6 +4,7 @@
 # its endpoint first, where the fast corner's setup slack through the cell leaves room for the slow corner.
 set kit $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(FLOW_MODE)
+source flow/eco_route.tcl
 set corner fast
 set process FF
 set reports $::env(FLOW_REPORTS)
@@ -113,22 +114,12 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_$mod
 
 # Delay buffers for the endpoints that the swaps left under their margin
 # Each such endpoint gets a chain of RVT BUFx2 cells right ahead of its pin, one for every 10 ps short (the
-# cell gives 12 to 16 ps at the fast corner), placed at the endpoint's register. Only the new cells move in
-# legalization, and only the changed nets are routed again.
+# cell gives 12 to 16 ps at the fast corner), placed at the endpoint's register and routed incrementally.
 set buffer_delay 10.0
 set left [short_paths]
 if {[llength $left] > 0} {
   set block [ord::get_db_block]
-  set fill_masters {}
-  foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|DECAP)} $name] && [lsearch -exact $fill_masters $name] < 0} {
-      lappend fill_masters $name
-    }
-  }
-  remove_fillers
-  set_routing_layers -signal M2-M7
-  global_route -start_incremental
+  eco_route_begin
 
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
   set touched {}
@@ -161,28 +152,8 @@ if {[llength $left] > 0} {
     utl::info FLW 969 "$mode: $endpoint at $slack ps, $count delay buffers ahead of it"
   }
 
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -droute_end_iter 10 -verbose 1
-  filler_placement $fill_masters
-  global_connect
+  eco_place $added
+  eco_route_end $touched $added
 
   # the changed routing's parasitics, for this check and the modes after this one
   define_process_corner -ext_model_index 0 X

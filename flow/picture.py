@@ -47,6 +47,12 @@ units = ["u_mac_in", "u_buffer_ram", "u_core/u_context", "u_core/u_read_control"
 unit_colors = [0xe6194b, 0xb03a1c, 0xf58231, 0xffe119, 0x3cb44b, 0x42d4f4, 0x4363d8, 0x911eb4, 0xf032e6,
                0x469990, 0x9a6324, 0x808000]
 unit_layers = [layout.layer(10 + number, 0) for number in range(len(units))]
+# cells that an ECO report lists, drawn large enough to show at this scale
+mark_layer = layout.layer(5, 0)
+marked = set()
+if "mark_file" in globals():
+    with open(mark_file) as handle:
+        marked = {line.split()[0].replace("\\", "") for line in handle if line.startswith("  ")}
 for instance in placed_top.each_inst():
     if instance.cell.name in macro_size:
         top.shapes(macro_layer).insert(instance.trans * macro_size[instance.cell.name])
@@ -61,6 +67,8 @@ for instance in placed_top.each_inst():
             break
     if instance.cell.name in cell_size:
         top.shapes(target).insert(instance.trans * cell_size[instance.cell.name])
+        if name in marked:
+            top.shapes(mark_layer).insert((instance.trans * cell_size[instance.cell.name]).enlarged(round(1.2 / placed.dbu)))
 for layer_index in placed.layer_indexes():
     if placed.get_info(layer_index).name.endswith(".PIN"):
         for shape in placed_top.shapes(layer_index).each():
@@ -71,7 +79,7 @@ corners = [pya.Point(die.left, die.bottom), pya.Point(die.left, die.top), pya.Po
 top.shapes(die_layer).insert(pya.Path(corners, 300))
 
 view.clear_layers()
-for layer, color in [(cell_layer, 0xc8c8c8)] + list(zip(unit_layers, unit_colors)) + [(macro_layer, 0x303030), (pin_layer, 0x208040), (die_layer, 0x000000)]:
+for layer, color in [(cell_layer, 0xc8c8c8)] + list(zip(unit_layers, unit_colors)) + [(macro_layer, 0x303030), (pin_layer, 0x208040), (die_layer, 0x000000), (mark_layer, 0xff0000)]:
     node = pya.LayerPropertiesNode()
     node.source = "%d/0@%d" % (layout.get_info(layer).layer, index + 1)
     node.fill_color = color

@@ -2,6 +2,20 @@ include = "signoff/pcs_tx.limits.toml"
 name = "pcs_tx_eco"
 design = "eco/design.json"
 
+
+# the functional ECO's database, and the patched RTL's netlist from the frozen synthesis script, which
+# equivalence proves the ECO's netlist against
+[files]
+synth = "build/eco/source/build/flow/results/asap7/pcs_tx/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/pcs_tx/function/6_final.odb"
+gds = "build/flow/results/asap7/pcs_tx/function/6_final.gds"
+
+# Release 1.1's final database is the start. No start cell may move; the cells that the ECO adds and the
+# fill cells that it takes away from under them are listed by name.
+[frozen]
+start = "build/flow/results/asap7/pcs_tx/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
 [[mode]]
 name = "FUNC_SYS"
 sdc = ["sdc/pcs_tx_func_sys.sdc"]
@@ -122,3 +136,46 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The top's M8 straps cross the block's M7 supply straps every 25 um for each net, VDD at y = 7.5 + 25k um and
+# VSS at y = 20 + 25k um from the block's origin, so the block is fed at each crossing. The lists are written
+# by flow/feeds.tcl from the floorplan.
+[power]
+sources.VDD = [
+  ["M7", 5.236, 7.5], ["M7", 10.636, 7.5], ["M7", 16.036, 7.5], ["M7", 21.436, 7.5], ["M7", 26.836, 7.5], ["M7", 32.236, 7.5], ["M7", 37.636, 7.5], ["M7", 43.036, 7.5], ["M7", 48.436, 7.5], ["M7", 53.836, 7.5], ["M7", 59.236, 7.5], ["M7", 64.636, 7.5], ["M7", 70.036, 7.5], ["M7", 75.436, 7.5], ["M7", 80.836, 7.5], ["M7", 86.236, 7.5], ["M7", 91.636, 7.5], ["M7", 97.036, 7.5], ["M7", 102.436, 7.5], ["M7", 107.836, 7.5], ["M7", 113.236, 7.5], ["M7", 118.636, 7.5],
+  ["M7", 5.236, 32.5], ["M7", 10.636, 32.5], ["M7", 16.036, 32.5], ["M7", 21.436, 32.5], ["M7", 26.836, 32.5], ["M7", 32.236, 32.5], ["M7", 37.636, 32.5], ["M7", 43.036, 32.5], ["M7", 48.436, 32.5], ["M7", 53.836, 32.5], ["M7", 59.236, 32.5], ["M7", 64.636, 32.5], ["M7", 70.036, 32.5], ["M7", 75.436, 32.5], ["M7", 80.836, 32.5], ["M7", 86.236, 32.5], ["M7", 91.636, 32.5], ["M7", 97.036, 32.5], ["M7", 102.436, 32.5], ["M7", 107.836, 32.5], ["M7", 113.236, 32.5], ["M7", 118.636, 32.5],
+  ["M7", 5.236, 57.5], ["M7", 10.636, 57.5], ["M7", 16.036, 57.5], ["M7", 21.436, 57.5], ["M7", 26.836, 57.5], ["M7", 32.236, 57.5], ["M7", 37.636, 57.5], ["M7", 43.036, 57.5], ["M7", 48.436, 57.5], ["M7", 53.836, 57.5], ["M7", 59.236, 57.5], ["M7", 64.636, 57.5], ["M7", 70.036, 57.5], ["M7", 75.436, 57.5], ["M7", 80.836, 57.5], ["M7", 86.236, 57.5], ["M7", 91.636, 57.5], ["M7", 97.036, 57.5], ["M7", 102.436, 57.5], ["M7", 107.836, 57.5], ["M7", 113.236, 57.5], ["M7", 118.636, 57.5],
+  ["M7", 5.236, 82.5], ["M7", 10.636, 82.5], ["M7", 16.036, 82.5], ["M7", 21.436, 82.5], ["M7", 26.836, 82.5], ["M7", 32.236, 82.5], ["M7", 37.636, 82.5], ["M7", 43.036, 82.5], ["M7", 48.436, 82.5], ["M7", 53.836, 82.5], ["M7", 59.236, 82.5], ["M7", 64.636, 82.5], ["M7", 70.036, 82.5], ["M7", 75.436, 82.5], ["M7", 80.836, 82.5], ["M7", 86.236, 82.5], ["M7", 91.636, 82.5], ["M7", 97.036, 82.5], ["M7", 102.436, 82.5], ["M7", 107.836, 82.5], ["M7", 113.236, 82.5], ["M7", 118.636, 82.5],
+  ["M7", 5.236, 107.5], ["M7", 10.636, 107.5], ["M7", 16.036, 107.5], ["M7", 21.436, 107.5], ["M7", 26.836, 107.5], ["M7", 32.236, 107.5], ["M7", 37.636, 107.5], ["M7", 43.036, 107.5], ["M7", 48.436, 107.5], ["M7", 53.836, 107.5], ["M7", 59.236, 107.5], ["M7", 64.636, 107.5], ["M7", 70.036, 107.5], ["M7", 75.436, 107.5], ["M7", 80.836, 107.5], ["M7", 86.236, 107.5], ["M7", 91.636, 107.5], ["M7", 97.036, 107.5], ["M7", 102.436, 107.5], ["M7", 107.836, 107.5], ["M7", 113.236, 107.5], ["M7", 118.636, 107.5],
+  ["M7", 5.236, 132.5], ["M7", 10.636, 132.5], ["M7", 16.036, 132.5], ["M7", 21.436, 132.5], ["M7", 26.836, 132.5], ["M7", 32.236, 132.5], ["M7", 37.636, 132.5], ["M7", 43.036, 132.5], ["M7", 48.436, 132.5], ["M7", 53.836, 132.5], ["M7", 59.236, 132.5], ["M7", 64.636, 132.5], ["M7", 70.036, 132.5], ["M7", 75.436, 132.5], ["M7", 80.836, 132.5], ["M7", 86.236, 132.5], ["M7", 91.636, 132.5], ["M7", 97.036, 132.5], ["M7", 102.436, 132.5], ["M7", 107.836, 132.5], ["M7", 113.236, 132.5], ["M7", 118.636, 132.5],
+]
+sources.VSS = [
+  ["M7", 4.052, 20.0], ["M7", 9.452, 20.0], ["M7", 14.852, 20.0], ["M7", 20.252, 20.0], ["M7", 25.652, 20.0], ["M7", 31.052, 20.0], ["M7", 36.452, 20.0], ["M7", 41.852, 20.0], ["M7", 47.252, 20.0], ["M7", 52.652, 20.0], ["M7", 58.052, 20.0], ["M7", 63.452, 20.0], ["M7", 68.852, 20.0], ["M7", 74.252, 20.0], ["M7", 79.652, 20.0], ["M7", 85.052, 20.0], ["M7", 90.452, 20.0], ["M7", 95.852, 20.0], ["M7", 101.252, 20.0], ["M7", 106.652, 20.0], ["M7", 112.052, 20.0], ["M7", 117.452, 20.0],
+  ["M7", 4.052, 45.0], ["M7", 9.452, 45.0], ["M7", 14.852, 45.0], ["M7", 20.252, 45.0], ["M7", 25.652, 45.0], ["M7", 31.052, 45.0], ["M7", 36.452, 45.0], ["M7", 41.852, 45.0], ["M7", 47.252, 45.0], ["M7", 52.652, 45.0], ["M7", 58.052, 45.0], ["M7", 63.452, 45.0], ["M7", 68.852, 45.0], ["M7", 74.252, 45.0], ["M7", 79.652, 45.0], ["M7", 85.052, 45.0], ["M7", 90.452, 45.0], ["M7", 95.852, 45.0], ["M7", 101.252, 45.0], ["M7", 106.652, 45.0], ["M7", 112.052, 45.0], ["M7", 117.452, 45.0],
+  ["M7", 4.052, 70.0], ["M7", 9.452, 70.0], ["M7", 14.852, 70.0], ["M7", 20.252, 70.0], ["M7", 25.652, 70.0], ["M7", 31.052, 70.0], ["M7", 36.452, 70.0], ["M7", 41.852, 70.0], ["M7", 47.252, 70.0], ["M7", 52.652, 70.0], ["M7", 58.052, 70.0], ["M7", 63.452, 70.0], ["M7", 68.852, 70.0], ["M7", 74.252, 70.0], ["M7", 79.652, 70.0], ["M7", 85.052, 70.0], ["M7", 90.452, 70.0], ["M7", 95.852, 70.0], ["M7", 101.252, 70.0], ["M7", 106.652, 70.0], ["M7", 112.052, 70.0], ["M7", 117.452, 70.0],
+  ["M7", 4.052, 95.0], ["M7", 9.452, 95.0], ["M7", 14.852, 95.0], ["M7", 20.252, 95.0], ["M7", 25.652, 95.0], ["M7", 31.052, 95.0], ["M7", 36.452, 95.0], ["M7", 41.852, 95.0], ["M7", 47.252, 95.0], ["M7", 52.652, 95.0], ["M7", 58.052, 95.0], ["M7", 63.452, 95.0], ["M7", 68.852, 95.0], ["M7", 74.252, 95.0], ["M7", 79.652, 95.0], ["M7", 85.052, 95.0], ["M7", 90.452, 95.0], ["M7", 95.852, 95.0], ["M7", 101.252, 95.0], ["M7", 106.652, 95.0], ["M7", 112.052, 95.0], ["M7", 117.452, 95.0],
+  ["M7", 4.052, 120.0], ["M7", 9.452, 120.0], ["M7", 14.852, 120.0], ["M7", 20.252, 120.0], ["M7", 25.652, 120.0], ["M7", 31.052, 120.0], ["M7", 36.452, 120.0], ["M7", 41.852, 120.0], ["M7", 47.252, 120.0], ["M7", 52.652, 120.0], ["M7", 58.052, 120.0], ["M7", 63.452, 120.0], ["M7", 68.852, 120.0], ["M7", 74.252, 120.0], ["M7", 79.652, 120.0], ["M7", 85.052, 120.0], ["M7", 90.452, 120.0], ["M7", 95.852, 120.0], ["M7", 101.252, 120.0], ["M7", 106.652, 120.0], ["M7", 112.052, 120.0], ["M7", 117.452, 120.0],
+  ["M7", 4.052, 145.0], ["M7", 9.452, 145.0], ["M7", 14.852, 145.0], ["M7", 20.252, 145.0], ["M7", 25.652, 145.0], ["M7", 31.052, 145.0], ["M7", 36.452, 145.0], ["M7", 41.852, 145.0], ["M7", 47.252, 145.0], ["M7", 52.652, 145.0], ["M7", 58.052, 145.0], ["M7", 63.452, 145.0], ["M7", 68.852, 145.0], ["M7", 74.252, 145.0], ["M7", 79.652, 145.0], ["M7", 85.052, 145.0], ["M7", 90.452, 145.0], ["M7", 95.852, 145.0], ["M7", 101.252, 145.0], ["M7", 106.652, 145.0], ["M7", 112.052, 145.0], ["M7", 117.452, 145.0],
+]
+
+# the ECO's own targets, from the cone's size (the specification's Functional ECO section)
+[[goal]]
+figure = "cells_added"
+max = 15
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+# release 1.2's views: the abstract must equal release 1.1's, and the timing models are the ECO database's
+[[rebuilt]]
+committed = "views/pcs_tx.lef"
+built = "build/flow/views_eco/pcs_tx.lef"
+
+[[rebuilt]]
+committed = "views/eco/pcs_tx_*.lib"
+built = "build/flow/views_eco/pcs_tx_*.lib"

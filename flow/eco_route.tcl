@@ -1,0 +1,249 @@
+# Placement and routing of a few new cells on a routed database, shared by the hold and functional ECOs.
+# The fill goes before routing, as in the flow, and each fill cell comes back afterwards under its own name
+# and in its own place unless a new cell now stands there. Only the new cells move in legalization. The
+# router sees every other net's wiring as fixed special wiring, so that it routes only the changed nets,
+# the nets whose wiring runs over a new or changed cell, and the nets of any violation that it leaves.
+
+proc eco_route_begin {} {
+  global eco_fill
+  set block [ord::get_db_block]
+  set eco_fill {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend eco_fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+}
+
+proc eco_place {added} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Every net outside the given ones becomes special wiring, which the router routes around and leaves alone.
+# A net with wiring inside one of the near boxes is released instead: its wires go, its guides stay, and the
+# router takes it with the changed nets.
+proc eco_hold_nets {changed near} {
+  set block [ord::get_db_block]
+  set wires [dict create]
+  set released {}
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set walker [odb::new_dbWirePathItr]
+  set area {}
+  if {[llength $near] > 0} {
+    set area [lindex $near 0]
+    foreach box $near {
+      lassign $box x1 y1 x2 y2
+      set area [list [expr {min($x1, [lindex $area 0])}] [expr {min($y1, [lindex $area 1])}] \
+        [expr {max($x2, [lindex $area 2])}] [expr {max($y2, [lindex $area 3])}]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $changed $net] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    set inside 0
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        if {[llength $area] > 0 && !$inside && $x2 >= [lindex $area 0] && $x1 <= [lindex $area 2]
+            && $y2 >= [lindex $area 1] && $y1 <= [lindex $area 3]} {
+          foreach box $near {
+            if {$x2 >= [lindex $box 0] && $x1 <= [lindex $box 2] && $y2 >= [lindex $box 1] && $y1 <= [lindex $box 3]} {
+              set inside 1
+              break
+            }
+          }
+        }
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] $x1 $y1 $x2 $y2 NONE
+        }
+      }
+    }
+    if {$inside} {
+      odb::dbSWire_destroy $special
+      odb::dbWire_destroy $wire
+      lappend released $net
+      continue
+    }
+    # The router reads every net's guides, and a special net's stop it, so they are kept aside.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    dict set wires $net [list $wire $guides]
+  }
+  return [dict create wires $wires released $released]
+}
+
+# held nets get their own wiring and guides back
+proc eco_release_nets {wires} {
+  set rect [odb::Rect]
+  dict for {net entry} $wires {
+    lassign $entry wire guides
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      $rect init $x1 $y1 $x2 $y2
+      odb::dbGuide_create $net $layer $via_layer $rect $congested
+    }
+  }
+}
+
+proc eco_route_end {touched cells} {
+  global eco_fill
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach net $touched {
+    dict set changed $net 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  # Wiring within half a micron of a new or changed cell is routed again too, since held wiring there can
+  # leave a pin without access.
+  set near {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend near [list [expr {[$box xMin] - 500}] [expr {[$box yMin] - 500}] [expr {[$box xMax] + 500}] [expr {[$box yMax] + 500}]]
+  }
+  set released [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set held [eco_hold_nets $changed $near]
+    foreach net [dict get $held released] {
+      dict set changed $net 1
+      dict set released $net 1
+    }
+    utl::info FLW 982 "round $round: [dict size [dict get $held wires]] nets held, [dict size $changed] to route"
+    set report $::env(FLOW_REPORTS)/eco_route_drc_$round.rpt
+    foreach access_point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $access_point
+    }
+    detailed_route -droute_end_iter 20 -verbose 1 -output_drc $report
+    eco_release_nets [dict get $held wires]
+
+    # nets of the start design in the router's last violations are routed again in the next round
+    set violations 0
+    set more 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $changed $net]} {
+          dict set changed $net 1
+          dict set released $net 1
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          incr more
+        }
+      }
+    }
+    close $file
+    utl::info FLW 983 "round $round: $violations violations, $more more nets to route"
+    if {$violations == 0 || $more == 0} {
+      break
+    }
+    set near {}
+  }
+  if {$violations > 0} {
+    utl::error FLW 984 "$violations routing violations left, see $report"
+  }
+  utl::info FLW 985 "[dict size $changed] nets routed, [dict size $released] of them only because they ran over a changed pin"
+
+  # The fill comes back where it stood. A fill cell that a new cell now overlaps stays out, and the sites
+  # of it that are still free take one-site fillers of its row's orientation.
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  set dropped 0
+  set gap_cells 0
+  set gap_master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R]
+  set site [$gap_master getWidth]
+  foreach entry $eco_fill {
+    lassign $entry name master_name location orient
+    set master [[ord::get_db] findMaster $master_name]
+    lassign $location x y
+    set x_end [expr {$x + [$master getWidth]}]
+    set covers {}
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
+          lappend covers $span
+        }
+      }
+    }
+    if {[llength $covers] == 0} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+      continue
+    }
+    incr dropped
+    for {set step $x} {$step < $x_end} {incr step $site} {
+      set taken 0
+      foreach span $covers {
+        if {[lindex $span 0] < $step + $site && [lindex $span 1] > $step} {
+          set taken 1
+        }
+      }
+      if {!$taken} {
+        set inst [odb::dbInst_create $block $gap_master ${name}_gap_[expr {($step - $x) / $site}]]
+        $inst setOrient $orient
+        $inst setLocation $step $y
+        $inst setPlacementStatus PLACED
+        incr gap_cells
+      }
+    }
+  }
+  global_connect
+  utl::info FLW 980 "$restored fill cells back in place, $dropped under new cells, $gap_cells one-site fillers beside them"
+  return [dict create rerouted [dict size $changed] released [dict size $released] fill_removed $dropped]
+}
