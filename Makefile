@@ -1,6 +1,6 @@
 SIGNOFF_CORES ?= 8
 
-.PHONY: test lint bench mutants early signoff clean fifo-model
+.PHONY: test lint bench mutants early signoff eco-signoff clean fifo-model
 
 include flow/flow.mk
 include flow/views.mk
@@ -61,7 +61,13 @@ signoff:
 	$(MAKE) --no-print-directory check-views-negative || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist-negative || status=1; \
-	$(MAKE) --no-print-directory eco-flow || exit 1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# the functional ECO on the final database, with its own sign-off run and the own checks on its database
+eco-signoff:
+	$(MAKE) --no-print-directory eco-flow
+	status=0; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	signoff run signoff/pcs_tx_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory flow-clocks FLOW_DB=$(function_db) FLOW_PROPAGATED=1 \
@@ -74,5 +80,6 @@ signoff:
 	$(MAKE) --no-print-directory check-views-negative VIEWS_OUT=$(FLOW_WORK)/views_eco CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist-negative NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
-	$(eco_checks) check-xcheck check-clock-switch || status=1; \
+	$(eco_checks) check-xcheck check-clock-switch check-interface check-interface-negative || status=1; \
+	$(eco_checks) check-interface-netlist INTERFACE_NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v || status=1; \
 	exit $$status

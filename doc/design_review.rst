@@ -215,19 +215,25 @@ and failed every one of its checks there, 13 of 13.
        seen the request, the request is still held in clk_core's
        synchronizer, and a calendar wrap in the first two cycles after
        clk_pma returns applies the standby bank as it then stands, which is
-       the cleared bank (every channel off, clk_sys selected).
-     - minor
-     - none in the RTL. The interface specification states the outcome, and
-       software rewrites the bank before clk_pma returns or commits again
-       afterwards.
-     - check-interface, six commit_withdrawn cases
-     - five pass. commit_withdrawn_late_wrap1 fails and stays in as a listed
-       miss. Its request reached clk_core at the last edge before the stop,
-       and the wrap in the first cycle after the restart applied nothing, as
-       the Calendar section requires (the request must be seen one cycle
-       before the wrap), while the interface specification then promised
-       the cleared bank. The interface specification now states the RTL's
-       behaviour, and the case keeps its first expectation.
+       the cleared bank (every channel off, marker period 16384, clk_sys
+       selected). A reset of the register domain alone thereby stops all
+       traffic and starts a clock switch.
+     - serious
+     - Functional ECO for release 1.2. The AHB slave's reset_delay[2], which
+       rises one hclk edge before the bank is cleared, clears both stages of
+       clk_core's commit request synchronizer asynchronously (held off by
+       scan_mode). With clk_core running both stages hold 0 by then, so the
+       clear changes no flop. The interface specification states one outcome
+       for every mode and clock state, with the remaining hazard of finding
+       E1.
+     - check-interface and check-interface-netlist, 18 commit_withdrawn
+       cases: six timings with clk_pma stopped, and each timing with clk_core
+       running in FUNC_SYS and in FUNC_LINE
+     - pass on the patched RTL, its synthesized netlist and the ECO's final
+       netlist (release 1.2 run record). On release 1.1's final netlist four
+       cases apply the cleared bank or a bank written after the reset, as
+       the defect predicts. In release 1.1 commit_withdrawn_late_wrap1 was a
+       listed miss; it now passes.
    * - L2
      - A datapath reset that asserts at the hclk edge on which the snapshot
        copy loads can load a mix of old and cleared counter values, since
@@ -257,3 +263,72 @@ and failed every one of its checks there, 13 of 13.
      - pass. Taken at 0, 1 and 2 cycles, dropped at 3, as the interface
        specification states. Run for a one-lane channel in FUNC_SYS only.
        The testbench's errors run keeps its gap.
+
+Review of the functional ECO
+----------------------------
+
+The change for L1 was reviewed by a reviewer who had no part in it and was
+given the requirements, the specification, the interface specification and
+the patch. The reviewer ran about 60 return-time, reset-length and
+second-commit cases in a copy of the interface testbench and argued the rest
+from the RTL, and found no case that applies the cleared bank. The findings
+below are those that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - In FUNC_LINE clk_core has taken a commit and clk_pma stops one cycle
+       before the wrap. ahb_hresetn is asserted 0.9 ns after an hclk edge, so
+       reset_delay[2] rises 6.6 ns later. If clk_pma returns at 6.6 ns (wrap
+       at its first edge) or at 5.32 ns (wrap at its second edge), the clear
+       reaches the synchronizer's last stage as the apply edge arrives, and
+       the bank's clock gate can catch apply changing. The specification
+       accepted a partly loaded bank where the interface specification
+       promised the bank written before the reset or nothing, gave the window
+       for the first edge only, and said that a later commit repairs the bank,
+       although a channel loaded without its reconfiguration pulse finds no
+       change in a repeated commit and is never restarted. The path from the
+       clear through the stage's output to apply is not timed.
+     - minor
+     - none in the RTL, because any asynchronous clear that feeds a
+       synchronous enable has such a window. Both specifications state the
+       hazard, its window (one clk_core period earlier for a wrap at the
+       second edge, 1.28 ns in FUNC_LINE and 1.0 ns in FUNC_SYS) and the
+       workaround, a commit with each affected channel disabled and then one
+       with it enabled.
+     - none by simulation, since a zero-delay simulation resolves the race
+       one way
+     - open as a stated hazard
+   * - E2
+     - The ECO's sign-off configuration had no [files] entries for the
+       patched netlist and the ECO database and no [frozen] table, so nothing
+       would have checked that the routed database is unchanged outside the
+       cone.
+     - minor
+     - The configuration names the resynthesized patched netlist, the ECO
+       database and GDS, and a [frozen] table with release 1.1's final
+       database as its start.
+     - signoff run of pcs_tx_eco (frozen, equiv, goals)
+     - see the release 1.2 run record
+   * - E3
+     - Every case with clk_pma stopped returned the clock after the clear had
+       acted, so an apply with the bank written before the reset was never
+       seen with clk_core stopped at the assertion.
+     - minor
+     - Five cases return clk_pma 2.0 ns after the assertion, before the
+       clear at 6.6 ns, with the wrap at edges 1 to 3 and a late request at
+       edges 1 and 2.
+     - check-interface, check-interface-negative and
+       check-interface-netlist, five commit_withdrawn_early_return cases
+     - pass. Edges 1 and 2 apply the bank written before the reset, and
+       edge 3 and the late request at edge 1 apply nothing, as with clk_core
+       running. 30 of 30 pass on the patched RTL and its synthesized
+       netlist, and 30 of 30 are caught with wrong expectations.

@@ -16,6 +16,17 @@ build/flow/views. The LEF abstract and the six timing models are also kept
 in views/ of the repository, and sign-off compares them with the rebuilt
 ones.
 
+Release 1.2 is a functional ECO on release 1.1's database, and ``make
+eco-views`` builds its views from the ECO database into
+build/flow/views_eco, with its timing models kept in views/eco/. Ports,
+pins and outline are frozen, so release 1.2's LEF abstract is byte for byte
+release 1.1's, and the top's floorplan and routing need no change. The GDS,
+netlist, SPEF and timing models are new: the ECO adds five gates next to
+the AHB slave and the active configuration and reroutes the nets around
+them. The constraints are unchanged. The new path from the AHB slave's
+delayed reset into clk_core falls under the bound that the constraints
+already give every hclk crossing.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -251,6 +262,17 @@ commit alone restores the configuration. A datapath reset can also set the
 underrun, parity, overflow and clock-switch-done causes, so software clears
 IRQ_STATUS after it. ahb_hresetn clears the standby bank and leaves traffic
 running, so software rewrites the bank before its next commit.
+
+From release 1.2, an ahb_hresetn that withdraws a pending commit also clears
+clk_core's copy of the request, so the commit is applied with the bank
+written before the reset or not at all, whether clk_core runs or is stopped.
+In release 1.1 a reset of the register domain alone with clk_pma stopped
+could apply the cleared bank when clk_pma returned, which stopped every
+channel and selected clk_sys. One timing remains open in release 1.2: clk_pma
+returning within the clear's window while a wrap falls in its first two
+cycles (interface specification, reset table). Software that must avoid it
+does not assert ahb_hresetn while COMMIT reads 1 with clk_pma stopped, or
+else follows the recovery that the interface specification gives.
 
 Mode switch
 -----------

@@ -161,6 +161,19 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 8,844 standard cells and macros, 61.2%
+   * - r15
+     - functional ECO of design review L1 on release 1.1's database (5
+       gates, 0 start cells moved, 126 nets routed incrementally); sign-off
+       of the ECO database fails routing (46 markers) and DRC (7 markers)
+       against held wiring without its patches; every own check passes;
+       hold ECO's delay buffers converge on a planted miss
+     - +88.8
+     - +149.9
+     - 0
+     - +4.4 (fast, SHIFT)
+     - incremental
+     - 46 routing markers, 7 judged DRC markers
+     - 8,844 standard cells and macros, 61.2%
 
 RTL freeze
 ----------
@@ -202,3 +215,11 @@ Function checks
      - 12 of 13 interface cases pass (commit_withdrawn_late_wrap1 fails,
        listed miss), negative run 13 of 13; netlist clock switch 0.500 ns
        over 68 switches
+   * - f06
+     - release 1.2's patched copy: lock, design, bench; coverage and
+       mutants; four-state reset; clock switch; 30 interface cases on the
+       RTL, the patched netlist and the ECO netlist
+     - all pass; mutants 28 of 30 and 20 of 20, the two survivors of
+       release 1.1 and none in the changed logic; coverage 99.87% of lines
+       and 99.44% of branches; interface 30 of 30 on each, 30 of 30 caught
+       with wrong expectations (record r15)

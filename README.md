@@ -14,7 +14,7 @@ One layout closes three modes: FUNC_SYS (clk_core on clk_sys), FUNC_LINE
 
 ![routed layout](runs/pictures/routed.png)
 
-Routed layout of run r14, drawn by flow/picture.py from the routed database:
+Routed layout of run r14 (release 1.1), drawn by flow/picture.py from the routed database:
 the five buffer register files and the two context register files in dark
 grey (column A at the west edge, column B with the context files above and
 below), and the standard cells coloured by unit (MAC side red, read control
@@ -23,82 +23,106 @@ markers blue, the rest of the core purple, output FIFO magenta, AHB slave
 teal, active configuration brown, status olive). Filler, decap and tap
 cells are light grey.
 
-The design is **signed off**, as release 1.1. `make signoff` rebuilt it from an empty
+Release 1.1 is **signed off**. `make signoff` rebuilt it from an empty
 build folder in a fresh clone of commit cf6cacd (run r14), in one
-uninterrupted run of 4 h 6 min at the Makefile's thread counts. Its whole
-`signoff run --record` ended in SIGNOFF PASS (29 checks pass, 5 not
-applicable with their reasons), and every own check that follows it
-passed, the clock check's insertion and skew targets in every mode among
-them, so `make signoff` exits without an error. The views that the run
-built were committed as 36556fd before its sign-off run compared them, and
-runs/signoff.csv as 78d24ca. `signoff/pending` holds one row, the
-project's own listed interface miss (see below). Release 1.0 was the
-database of run r12, whose own clock check missed scan_clk's insertion.
+uninterrupted run of 4 h 6 min; its whole `signoff run --record` ended in
+SIGNOFF PASS and every own check that follows it passed, and `signoff run
+--release` passed on that build. Release 1.0 was the database of run r12.
+
+Release 1.2, the functional ECO for design review L1 on release 1.1's
+database (run r15), is **not signed off**. Its sign-off run passes every
+check but routing (46 markers) and DRC (7 markers), which stand in
+`signoff/pending` with their cause. The defect is fixed in it: after an
+ahb_hresetn that withdraws a pending commit, the commit is applied with the
+bank written before the reset or not at all, and all 30 interface cases
+pass on the patched RTL, its synthesized netlist and the ECO's final
+netlist.
 
 ## Targets and results
 
-Figures come from run r14 (runs/r14_clean_rebuild.rst): sign-off
-figures from the whole `signoff run` of `make signoff`, with parasitics that
-it extracts, and clock figures from the own clock check that follows it
-(flow extraction). The DRC deck ran on the windows that signoff draws. The
-RTL is frozen at 280f449.
+Release 1.1's figures come from run r14 (runs/r14_clean_rebuild.rst),
+release 1.2's from run r15 (runs/r15_functional_eco.rst): sign-off figures
+from the whole `signoff run`, with parasitics that it extracts, and clock
+figures from the own clock check that follows it (flow extraction). The
+DRC deck ran on the windows that signoff draws. Release 1.1's RTL is frozen
+at 280f449; release 1.2's is that RTL with eco/commit_withdraw.patch.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r15, ECO) |
 |---|---|---|---|
-| line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | r14 (signoff bench), cf6cacd |
-| FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles (fill 2) | r14, cf6cacd |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +89.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps (signoff) | r14, cf6cacd |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS (signoff) | r14, cf6cacd |
-| insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 323.6 ps (FUNC_SYS) and 333.6 ps (FUNC_LINE), clk_sys 298.3, clk_pma 316.7, hclk 317.6, scan_clk in SHIFT 330.4 ps (own check) | r14, cf6cacd |
-| skew within each domain | at most 80 ps | 25.8 to 35.4 ps, scan_clk 58.8 ps (slow corner, routed) | r14, cf6cacd |
-| skew between clk_core and its partner at the crossing | at most 80 ps | 37.3 ps (FUNC_SYS), 29.3 ps (FUNC_LINE) | r14, cf6cacd |
-| clock-pin slew at TT | at most 60 ps (signoff) | 52.2 ps | r14, cf6cacd |
-| slew, capacitance, fanout | Liberty limits (signoff) | no pin over; worst slew 257.2 ps at SS, worst load 19.2 fF at FF | r14, cf6cacd |
-| static IR drop per rail | 3% | 1.61% VDD, 1.72% VSS (estimate: register-file power from Liberty and the specification) | r14, cf6cacd |
-| outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | r14, cf6cacd |
-| routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router violations | r14 |
-| routing layers and M7 reservation | M1 to M7, one M7 track in three | one M7 track in three obstructed or under a strap (floorplan check), no net above M7 (signoff routing) | r14, cf6cacd |
-| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | r14, cf6cacd |
-| SLVT share | at most 32% of cells | 19.2% routed | r14, cf6cacd |
-| power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | r14 |
-| no clk_core pulse under half a clk_sys period | 0.5 ns | narrowest phase 0.500 ns over 68 switches, on the RTL (`make check-clock-switch`) and on the switch cut out of the final netlist (`make check-clock-switch-netlist`) | r14, cf6cacd |
-| mode switch with traffic | later traffic matches the model | modeswitch run passes on the RTL and on both netlists from four start states (signoff bench and gatesim) | r14, cf6cacd |
-| mutants, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | r14 |
-| coverage | 90% of lines and branches | 99.87% and 99.44% | r14 |
-| size | about 47,000 instances | 53,156 synthesized cells, 68,217 placed cells routed | r14 |
+| line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | 200.000 Gb/s, FIFO fill 4 to 5 |
+| FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles | 8 cycles |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +89.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps | FUNC_SYS +88.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS | +4.4 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.9 ps at SS |
+| insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 323.6 / 333.6 ps, clk_sys 298.3, clk_pma 316.7, hclk 317.6, scan_clk 330.4 ps | clk_core 324.3 / 335.3 ps, clk_sys 298.4, clk_pma 317.7, hclk 318.0, scan_clk 331.2 ps |
+| skew within each domain | at most 80 ps | 25.8 to 35.4 ps, scan_clk 58.8 ps | 25.8 to 35.3 ps, scan_clk 59.1 ps |
+| skew between clk_core and its partner at the crossing | at most 80 ps | 37.3 ps (FUNC_SYS), 29.3 ps (FUNC_LINE) | 37.8 ps (FUNC_SYS), 30.0 ps (FUNC_LINE) |
+| clock-pin slew at TT | at most 60 ps (signoff) | 52.2 ps | 52.0 ps |
+| slew, capacitance, fanout | Liberty limits (signoff) | no pin over; worst slew 257.2 ps at SS, worst load 19.2 fF at FF | no pin over; worst slew 257.4 ps at SS, worst load 19.2 fF at FF |
+| static IR drop per rail | 3% | 1.61% VDD, 1.72% VSS (estimate: register-file power from Liberty and the specification) | 1.61% VDD, 1.72% VSS (same estimate) |
+| outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | unchanged (frozen) |
+| routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router markers | 61.2%, 68,222 placed cells, 327,270 um of wire, 674,549 vias, **46 router markers** |
+| routing layers and M7 reservation | M1 to M7, one M7 track in three | held (floorplan check, signoff routing) | held (floorplan check) |
+| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | **7 judged DRC markers** (M3.S.6), LVS passed |
+| SLVT share | at most 32% of cells | 19.2% | 19.2% |
+| power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | 69.9 mW |
+| no clk_core pulse under half a clk_sys period | 0.5 ns | 0.500 ns over 68 switches, on the RTL and on the final netlist | 0.500 ns, on the patched RTL and the ECO netlist |
+| mode switch with traffic | later traffic matches the model | modeswitch run passes on the RTL and both netlists | the same on the patched RTL and both netlists |
+| withdrawn commit (design review L1) | never applied with the cleared bank | 12 of 13 interface cases pass, one listed miss | 30 of 30 pass on the patched RTL, its netlist and the ECO netlist |
+| mutants, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
+| coverage | 90% of lines and branches | 99.87% and 99.44% | 99.87% and 99.44% |
+| ECO cells added, start cells moved, nets routed again | at most 15, 0, at most 200 (specification, Functional ECO) | | 5, 0, 107 |
+| size | about 47,000 instances | 53,156 synthesized cells, 68,217 placed | 53,773 synthesized cells, 68,222 placed |
 
-Closed: every sign-off class, on one database rebuilt by one `make
-signoff` from a clean checkout, and on it every own check: insertion, skew
-and crossing skew in every mode at both corners, scan shift through every
-chain, four-state reset, SLVT share, clock-switch pulse width (RTL and
-final netlist), floorplan and scan, views, and every check's run on a bad
-input. Open, and listed: the interface case commit_withdrawn_late_wrap1
-fails (`make check-interface`, 12 of 13 pass; design review L1), and stands
-as the project's own row in `signoff/pending` (named pcs_tx_own, which
-signoff leaves to the project); a zero-delay simulation cannot show the
-mixed snapshot of finding L2. A known weakness of the flow: the hold ECO
-stage's last resort, delay buffers routed incrementally, has not been seen
-to finish. In r13 its incremental detailed route swept the whole die and
-was stopped after two passes with 518 violations; in r14 the stage had
-nothing to repair, so that branch did not run.
+Closed in release 1.1: every sign-off class, on one database rebuilt by
+one `make signoff` from a clean checkout, and every own check on it.
+Closed in release 1.2: finding L1 (the interface case
+commit_withdrawn_late_wrap1 now passes with the rest), every sign-off check
+of the ECO database but routing and DRC, and every own check on it; the ECO
+moved no start cell and left ports, pins, outline and clock tree as they
+were, and release 1.2's LEF is byte for byte release 1.1's. The hold ECO's
+last resort, delay buffers routed incrementally, now converges: on a
+planted miss of -18.2 ps it added three buffers and routed them to 0
+router violations (`make check-hold-eco`).
 
-## Runs r13 and r14: scan_clk's insertion
+Open, and listed:
 
-Run r12 met every sign-off class but missed the own clock check's scan_clk
-insertion in SHIFT (357.0 ps against 350 ps). Run r13
-(runs/r13_scan_clk_tree.rst) rebuilt the clock trees: the data-side clock
-gates become ICGx2 SLVT cells before the trees are built, so the builder
-no longer pads clk_core's register branch behind the glitch-free
-multiplexer, and scan_clk's port buffer is a BUFx12f (commit 63563f8).
-That met every clock target after routing, but hold in SHIFT at FF failed
-on the paths from the scan inputs to the chains' first registers (-4.4 ps
-at sign-off), which the flow's merged constraints had not shown to its
-hold repair; the hold ECO's routed delay buffers did not converge in
-incremental detailed routing. The flow's constraints now give the scan
-inputs a hold budget 40 ps tighter than SHIFT (commit cf6cacd), and run
-r14 (runs/r14_clean_rebuild.rst) rebuilt the block with it: the scan-input
-paths read +23.5 ps or more after routing, the ECO stages found nothing to
-do, and sign-off passed.
+- Release 1.2's routing (46 markers) and DRC (7 markers): the incremental
+  route held every other net's wiring without the router's patch
+  rectangles, so the new wires keep too little corner spacing to them.
+  flow/eco_route.tcl now holds the patches too; that run had not reached
+  sign-off when these figures were written.
+- `make signoff` has not been run from a clean checkout with the ECO: a
+  clean rebuild was started and stopped in the base's detailed routing.
+  `signoff run --release` has not been run for pcs_tx_eco, and there is no
+  tag v1.2.
+- The remaining hazard of a withdrawn commit (design review E1: clk_pma
+  returning within the clear's window) is stated in both specifications
+  and not shown by any simulation.
+- A zero-delay simulation cannot show the mixed snapshot of finding L2.
+- CI took 27 min 56 s from a fresh clone under a load average of 12 to 24
+  (see CI); its time on an idle machine was not measured after the changes,
+  so the 20-minute aim is not shown to be met.
+
+## Release 1.2
+
+Release 1.1's RTL and scripts are unchanged, so that `make` rebuilds its
+database. The RTL and test change is eco/commit_withdraw.patch, which `make
+eco-source` applies to a copy of the tree. The copy is synthesized with the
+frozen script, eco/eco_cone.py finds the registers whose inputs differ
+(two, the stages of clk_core's commit request synchronizer) and their cones
+(five gates), and eco/eco_function.tcl copies them into release 1.1's
+routed database, places them in fill space next to their registers with
+every start cell fixed, and routes only the nets whose pins changed and the
+nets that run over the new cells. flow/eco_route.tcl does that routing for
+the functional ECO and for the hold ECO's delay buffers: the router reworks
+every regular net that it reads, so every other net is held as special
+wiring and gets its own wiring back afterwards. The ECO has its own sign-off
+configuration (signoff/pcs_tx_eco.toml), with the locked limits, the
+patched netlist as its synthesis netlist, a [frozen] table with release
+1.1's final database as its start, its own goals and its views (views/eco
+for the timing models; the LEF is release 1.1's). The specification's
+Resets and crossings and Functional ECO sections and the interface
+specification's reset table give the change, its reason and its targets.
 
 ## Documents
 
@@ -131,8 +155,12 @@ timing across a hierarchy does not apply.
 | `make views` | the hand-off views under `build/flow/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC) from the ECO's database, or from another one given as `VIEWS_DB`, `VIEWS_GDS` and `VIEWS_SPEF_SLOW`/`_FAST` |
 | `make check-views` | the views' ports against the RTL and the models' arcs against the port budgets |
 | `make check-clock-switch-netlist` | the clock-switch simulation on the switch and mode control cut out of a final netlist (`NETLIST=`, default the views' netlist) |
-| `make check-interface` | directed cases for a commit withdrawn while clk_core is stopped, a datapath reset at the snapshot load and an entry sent without a credit; one case is a listed miss (tests/interface/misses), and CI passes when exactly the listed cases fail |
-| `make signoff` | rebuilds from a clean checkout to GDS (with the slew and hold ECO stages), builds the views, and runs the whole sign-off and the own checks |
+| `make check-interface` | directed cases for a commit withdrawn while clk_core is stopped, a datapath reset at the snapshot load and an entry sent without a credit, on release 1.1's RTL; one case is a listed miss there (tests/interface/misses), and CI passes when exactly the listed cases fail |
+| `make eco-source` | release 1.2's patched copy of the tree in `build/eco/source` (eco/commit_withdraw.patch), in which the frozen targets run unchanged (`make -C build/eco/source check-interface`, `check-interface-netlist INTERFACE_NETLIST=...`) |
+| `make eco-flow` | the functional ECO on release 1.1's final database: the patched copy's synthesis, the changed registers' cones, their placement and incremental route, the slew and hold stages, final report, GDS and picture (`build/flow/function.*`) |
+| `make eco-views` | release 1.2's hand-off views under `build/flow/views_eco` |
+| `make check-hold-eco` | a hold miss planted in release 1.1's database (tests/cases/hold_miss_planted.tcl), which the hold ECO's routed delay buffers must mend |
+| `make signoff` | rebuilds from a clean checkout to GDS (with the slew and hold ECO stages), builds the views, and runs the whole sign-off and the own checks; then `make eco-signoff`, the same for the functional ECO on that database |
 
 `build/` is for generated files only. A clean checkout rebuilds everything
 from the committed sources and the installed tools.
@@ -182,9 +210,9 @@ cf6cacd, the views of 36556fd, the figures of the make signoff run in
 78d24ca, and `signoff/pending` without the clock row), ended SIGNOFF PASS
 with 30 checks passed, the record among them (21 figures compared), and
 frozen, antenna, levels and faults not applicable. The tag v1.1 is on the
-commit that records that run. What stays open in the release is listed
-above: the interface findings L1 and L2, and the hold ECO's untried last
-resort.
+commit that records that run. Open in that release were the interface
+findings L1 and L2 and the hold ECO's untried last resort; release 1.2
+fixes L1 and the last resort.
 
 ## Release 1.0
 
