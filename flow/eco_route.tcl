@@ -15,6 +15,35 @@ proc eco_route_begin {} {
     }
   }
   remove_fillers
+
+  # The router's patches (RECT in a net's wiring) are not among the shapes that the wire walk returns, so
+  # they are read from the database's own DEF, to be held with the rest of each net's wiring.
+  global eco_patches
+  set eco_patches [dict create]
+  set def_file $::env(FLOW_REPORTS)/eco_start.def
+  write_def $def_file
+  set file [open $def_file]
+  set in_nets 0
+  set net_name ""
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net_name $name
+    }
+    if {[regexp {(?:NEW|ROUTED|FIXED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend eco_patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  close $file
+  file delete $def_file
+  utl::info FLW 988 "[dict size $eco_patches] nets with patches in their wiring"
+
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
 }
@@ -38,10 +67,11 @@ proc eco_place {added} {
 # Every net outside the given ones becomes special wiring, which the router routes around and leaves alone.
 # A net with wiring inside one of the near boxes is released instead: its wires go, its guides stay, and the
 # router takes it with the changed nets.
-proc eco_hold_nets {changed near} {
+proc eco_hold_nets {changed near {grid {}}} {
   set block [ord::get_db_block]
   set wires [dict create]
   set released {}
+  set kept [dict create]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   set walker [odb::new_dbWirePathItr]
@@ -61,6 +91,7 @@ proc eco_hold_nets {changed near} {
     set wire [$net getWire]
     set special [odb::dbSWire_create $net ROUTED]
     set inside 0
+    set beside 0
     $walker begin $wire
     while {[$walker getNextPath $path]} {
       while {[$walker getNextShape $path_shape]} {
@@ -69,6 +100,16 @@ proc eco_hold_nets {changed near} {
         set y1 [$shape yMin]
         set x2 [$shape xMax]
         set y2 [$shape yMax]
+        if {[dict size $grid] > 0 && !$beside} {
+          for {set gx [expr {$x1 / 1000}]} {$gx <= $x2 / 1000 && !$beside} {incr gx} {
+            for {set gy [expr {$y1 / 1000}]} {$gy <= $y2 / 1000} {incr gy} {
+              if {[dict exists $grid $gx,$gy]} {
+                set beside 1
+                break
+              }
+            }
+          }
+        }
         if {[llength $area] > 0 && !$inside && $x2 >= [lindex $area 0] && $x1 <= [lindex $area 2]
             && $y2 >= [lindex $area 1] && $y1 <= [lindex $area 3]} {
           foreach box $near {
@@ -95,30 +136,53 @@ proc eco_hold_nets {changed near} {
       lappend released $net
       continue
     }
-    # The router reads every net's guides, and a special net's stop it, so they are kept aside.
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    if {$beside} {
+      odb::dbSWire_destroy $special
+      dict set kept $net [eco_take_guides $net]
+      continue
     }
-    $net clearGuides
+    global eco_patches
+    if {[dict exists $eco_patches [$net getName]]} {
+      set tech [ord::get_db_tech]
+      foreach patch [dict get $eco_patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    set guides [eco_take_guides $net]
     $wire detach
     $net setSpecial
     dict set wires $net [list $wire $guides]
   }
-  return [dict create wires $wires released $released]
+  return [dict create wires $wires released $released kept $kept]
+}
+
+# The router reads every net's guides, and a special net's stop it, so they are kept aside.
+proc eco_take_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  $net clearGuides
+  return $guides
 }
 
 # held nets get their own wiring and guides back
-proc eco_release_nets {wires} {
+proc eco_release_nets {wires {kept {}}} {
   set rect [odb::Rect]
+  dict for {net guides} $kept {
+    dict set wires $net [list NULL $guides]
+  }
   dict for {net entry} $wires {
     lassign $entry wire guides
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
+    if {$wire ne "NULL"} {
+      foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+      }
+      $net clearSpecial
+      $wire attach $net
     }
-    $net clearSpecial
-    $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer x1 y1 x2 y2 congested
       $rect init $x1 $y1 $x2 $y2
@@ -191,6 +255,7 @@ proc eco_route_end {touched cells} {
   if {$violations > 0} {
     utl::error FLW 984 "$violations routing violations left, see $report"
   }
+
   utl::info FLW 985 "[dict size $changed] nets routed, [dict size $released] of them only because they ran over a changed pin"
 
   # The fill comes back where it stood. A fill cell that a new cell now overlaps stays out, and the sites
