@@ -67,11 +67,10 @@ proc eco_place {added} {
 # Every net outside the given ones becomes special wiring, which the router routes around and leaves alone.
 # A net with wiring inside one of the near boxes is released instead: its wires go, its guides stay, and the
 # router takes it with the changed nets.
-proc eco_hold_nets {changed near {grid {}}} {
+proc eco_hold_nets {changed near} {
   set block [ord::get_db_block]
   set wires [dict create]
   set released {}
-  set kept [dict create]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   set walker [odb::new_dbWirePathItr]
@@ -91,7 +90,6 @@ proc eco_hold_nets {changed near {grid {}}} {
     set wire [$net getWire]
     set special [odb::dbSWire_create $net ROUTED]
     set inside 0
-    set beside 0
     $walker begin $wire
     while {[$walker getNextPath $path]} {
       while {[$walker getNextShape $path_shape]} {
@@ -100,16 +98,6 @@ proc eco_hold_nets {changed near {grid {}}} {
         set y1 [$shape yMin]
         set x2 [$shape xMax]
         set y2 [$shape yMax]
-        if {[dict size $grid] > 0 && !$beside} {
-          for {set gx [expr {$x1 / 1000}]} {$gx <= $x2 / 1000 && !$beside} {incr gx} {
-            for {set gy [expr {$y1 / 1000}]} {$gy <= $y2 / 1000} {incr gy} {
-              if {[dict exists $grid $gx,$gy]} {
-                set beside 1
-                break
-              }
-            }
-          }
-        }
         if {[llength $area] > 0 && !$inside && $x2 >= [lindex $area 0] && $x1 <= [lindex $area 2]
             && $y2 >= [lindex $area 1] && $y1 <= [lindex $area 3]} {
           foreach box $near {
@@ -136,11 +124,6 @@ proc eco_hold_nets {changed near {grid {}}} {
       lappend released $net
       continue
     }
-    if {$beside} {
-      odb::dbSWire_destroy $special
-      dict set kept $net [eco_take_guides $net]
-      continue
-    }
     global eco_patches
     if {[dict exists $eco_patches [$net getName]]} {
       set tech [ord::get_db_tech]
@@ -154,7 +137,7 @@ proc eco_hold_nets {changed near {grid {}}} {
     $net setSpecial
     dict set wires $net [list $wire $guides]
   }
-  return [dict create wires $wires released $released kept $kept]
+  return [dict create wires $wires released $released]
 }
 
 # The router reads every net's guides, and a special net's stop it, so they are kept aside.
@@ -169,20 +152,15 @@ proc eco_take_guides {net} {
 }
 
 # held nets get their own wiring and guides back
-proc eco_release_nets {wires {kept {}}} {
+proc eco_release_nets {wires} {
   set rect [odb::Rect]
-  dict for {net guides} $kept {
-    dict set wires $net [list NULL $guides]
-  }
   dict for {net entry} $wires {
     lassign $entry wire guides
-    if {$wire ne "NULL"} {
-      foreach special [$net getSWires] {
-        odb::dbSWire_destroy $special
-      }
-      $net clearSpecial
-      $wire attach $net
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
     }
+    $net clearSpecial
+    $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer x1 y1 x2 y2 congested
       $rect init $x1 $y1 $x2 $y2

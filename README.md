@@ -30,7 +30,7 @@ SIGNOFF PASS and every own check that follows it passed, and `signoff run
 --release` passed on that build. Release 1.0 was the database of run r12.
 
 Release 1.2, the functional ECO for design review L1 on release 1.1's
-database (run r15), is **not signed off**. Its sign-off run passes every
+database (run r15, from the flow scripts of commit 570e7f4), is **not signed off**. Its sign-off run passes every
 check but routing (46 markers) and DRC (7 markers), which stand in
 `signoff/pending` with their cause. The defect is fixed in it: after an
 ahb_hresetn that withdraws a pending commit, the commit is applied with the
