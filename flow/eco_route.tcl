@@ -145,7 +145,8 @@ proc eco_take_guides {net} {
   set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
   $net clearGuides
   return $guides
@@ -162,9 +163,11 @@ proc eco_release_nets {wires} {
     $net clearSpecial
     $wire attach $net
     foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
       $rect init $x1 $y1 $x2 $y2
-      odb::dbGuide_create $net $layer $via_layer $rect $congested
+      set copy [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $to_term
     }
   }
 }
