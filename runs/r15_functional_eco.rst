@@ -167,7 +167,19 @@ attempt that also took every net within 0.3 um of the new wiring as a
 regular net found nothing to mend (0 violations in the router's first
 pass), which fits: the router saw the same geometry. flow/eco_route.tcl now
 reads each held net's patches from a DEF of the database and holds them
-with its wiring. That run had not finished when this record was written.
+with its wiring (commit 37c437d).
+
+That run (14 threads) read 105,460 patches on 44,369 nets and ended its
+first round after 20 router passes with 5 violations (465, 49, 36, 7, ...,
+5), a short and four end-of-line keep-out markers on M2 between the held
+net u_ahb_slave/_3141_ and the rerouted net u_ahb_slave/net11038 at (72.16,
+76.83). The stage then released _3141_ for a second round, and the router
+stopped it with DRT-0218 (guide is not connected to design): the guides
+that the stage sets aside while a net is held came back without their
+connected-to-term flags (two of _3141_'s five guides carry it). The guides
+now keep those flags (commit 5c5e1fa). The run with that fix had not
+finished when this record was written, and no database of it was given to
+signoff.
 
 Before and after
 ----------------

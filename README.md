@@ -89,8 +89,11 @@ Open, and listed:
 - Release 1.2's routing (46 markers) and DRC (7 markers): the incremental
   route held every other net's wiring without the router's patch
   rectangles, so the new wires keep too little corner spacing to them.
-  flow/eco_route.tcl now holds the patches too; that run had not reached
-  sign-off when these figures were written.
+  flow/eco_route.tcl now holds the patches too. Its first run with them
+  left 5 router violations after the first round and stopped in the
+  second on guides that came back without their connected-to-term flags,
+  which the stage now keeps; the run with that fix has not reached
+  sign-off.
 - `make signoff` has not been run from a clean checkout with the ECO: a
   clean rebuild was started and stopped in the base's detailed routing.
   `signoff run --release` has not been run for pcs_tx_eco, and there is no
