@@ -177,9 +177,15 @@ net u_ahb_slave/_3141_ and the rerouted net u_ahb_slave/net11038 at (72.16,
 stopped it with DRT-0218 (guide is not connected to design): the guides
 that the stage sets aside while a net is held came back without their
 connected-to-term flags (two of _3141_'s five guides carry it). The guides
-now keep those flags (commit 5c5e1fa). The run with that fix had not
-finished when this record was written, and no database of it was given to
-signoff.
+now keep those flags (commit 5c5e1fa). The run with that fix took the same
+path: 5 violations after the first round on the same pair, and DRT-0218 on
+_3141_ again in the second, after the router had warned that the pins of
+u_ahb_slave/_7422_ and _7423_ were not covered by a guide although the
+restored M1 guides cover them. The second round runs in the same session as
+the first, and the router may keep its first round's view of the design,
+in which _3141_ was a special net; that was not shown. Routing each round
+in a session of its own, or releasing such nets in the first round, is the
+next step. No database of these two runs was given to signoff.
 
 Before and after
 ----------------

@@ -89,11 +89,11 @@ Open, and listed:
 - Release 1.2's routing (46 markers) and DRC (7 markers): the incremental
   route held every other net's wiring without the router's patch
   rectangles, so the new wires keep too little corner spacing to them.
-  flow/eco_route.tcl now holds the patches too. Its first run with them
-  left 5 router violations after the first round and stopped in the
-  second on guides that came back without their connected-to-term flags,
-  which the stage now keeps; the run with that fix has not reached
-  sign-off.
+  flow/eco_route.tcl now holds the patches too. Its two runs with them
+  left 5 router violations after the first round (a held net's patch
+  against a rerouted net on M2), and the second round, which reroutes that
+  net in the same session, stopped on DRT-0218 both with and without the
+  guides' connected-to-term flags. Neither reached sign-off.
 - `make signoff` has not been run from a clean checkout with the ECO: a
   clean rebuild was started and stopped in the base's detailed routing.
   `signoff run --release` has not been run for pcs_tx_eco, and there is no
