@@ -30,16 +30,8 @@ if {[dict size $loads] == 0} {
 }
 
 # the fill goes, so that the new buffers find room, and comes back after routing
-set fill_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(FILLER|DECAP)} [$master getName]] && [lsearch -exact $fill_masters [$master getName]] < 0} {
-    lappend fill_masters [$master getName]
-  }
-}
-remove_fillers
-set_routing_layers -signal M2-M7
-global_route -start_incremental
+source flow/eco_route.tcl
+eco_route_begin
 
 # Each split buffer stands at the centre of the loads that it takes over.
 set touched {}
@@ -71,29 +63,9 @@ dict for {net_name iterms} $loads {
   incr index
 }
 
-# Only the new buffers move in legalization.
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -droute_end_iter 10 -verbose 1
-filler_placement $fill_masters
-global_connect
+# Only the new buffers move in legalization, and only the changed nets are routed again.
+eco_place $added
+eco_route_end $touched $added
 
 # parasitics of the changed routing for the threshold-voltage pass that follows
 define_process_corner -ext_model_index 0 X

@@ -102,6 +102,10 @@ Open, and listed:
   returning within the clear's window) is stated in both specifications
   and not shown by any simulation.
 - A zero-delay simulation cannot show the mixed snapshot of finding L2.
+- The slew ECO's split stage (flow/eco_split.tcl), whose own incremental
+  route also reworked the whole die (r11), now places and routes through the
+  same procedures as the hold and functional ECOs. No run has had a load over
+  the slew limit since, so that branch has not run with them.
 - CI took 27 min 56 s from a fresh clone under a load average of 12 to 24
   (see CI); its time on an idle machine was not measured after the changes,
   so the 20-minute aim is not shown to be met.
