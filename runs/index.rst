@@ -166,7 +166,9 @@ database. Area is the standard-cell and macro area that the flow reports.
        gates, 0 start cells moved, 126 nets routed incrementally); sign-off
        of the ECO database fails routing (46 markers) and DRC (7 markers)
        against held wiring without its patches; every own check passes;
-       hold ECO's delay buffers converge on a planted miss
+       hold ECO's delay buffers converge on a planted miss; two later
+       routing runs that also held the nets' patches stopped in the
+       router's second round (DRT-0218) and were not signed off
      - +88.8
      - +149.9
      - 0

@@ -47,7 +47,7 @@ figures from the own clock check that follows it (flow extraction). The
 DRC deck ran on the windows that signoff draws. Release 1.1's RTL is frozen
 at 280f449; release 1.2's is that RTL with eco/commit_withdraw.patch.
 
-| target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r15, ECO) |
+| target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r15, ECO with the flow scripts of 570e7f4) |
 |---|---|---|---|
 | line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | 200.000 Gb/s, FIFO fill 4 to 5 |
 | FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles | 8 cycles |
