@@ -106,9 +106,11 @@ Open, and listed:
   route also reworked the whole die (r11), now places and routes through the
   same procedures as the hold and functional ECOs. No run has had a load over
   the slew limit since, so that branch has not run with them.
-- CI took 27 min 56 s from a fresh clone under a load average of 12 to 24
-  (see CI); its time on an idle machine was not measured after the changes,
-  so the 20-minute aim is not shown to be met.
+- CI takes 21 min 12 s from a fresh clone with an empty HOME on an idle
+  machine (6f713bc, 11 of 11 steps), 1 min 12 s over the 20-minute aim.
+  Global placement at 15 threads took 11 min 12 s beside the function
+  checks and simulations, against 8 min 5 s at 8 threads at 4b7facb, so the
+  extra threads did not pay for themselves there.
 
 ## Release 1.2
 
@@ -195,19 +197,19 @@ The table gives the time from the start of CI at which each point was
 reached. The run at 4b7facb had the machine to itself. The run at 8e0fa89
 shared it with a routing run at 10 threads and other flows, at a
 one-minute load average of 12 to 24 on 15 cores, so its times are
-pessimistic and do not show the idle figure.
+pessimistic. The run at 6f713bc had the machine to itself.
 
-| point in the run | 4b7facb, idle | 8e0fa89, load 12 to 24 |
-|---|---|---|
-| synthesis done | 4:12 | 5:45 |
-| floorplan with scan insertion done | 7:00 | 9:05 |
-| placed database copied | 17:01 | 24:15 |
-| flow's floorplan and constraint checks done | 17:52 | 25:41 |
-| ECO configuration's checks done | not run | 2:47 |
-| function checks done | 8:50 | 10:58 |
-| early sign-off run done, end of CI | 20:56 | 27:56 |
-| from the placed database to the end | 3:55 | 3:41 |
-| steps passed | 10 of 10 | 11 of 11 |
+| point in the run | 4b7facb, idle | 8e0fa89, load 12 to 24 | 6f713bc, idle |
+|---|---|---|---|
+| synthesis done | 4:12 | 5:45 | 4:29 |
+| floorplan with scan insertion done | 7:00 | 9:05 | 7:14 |
+| placed database copied | 17:01 | 24:15 | 18:27 |
+| flow's floorplan and constraint checks done | 17:52 | 25:41 | 18:42 |
+| ECO configuration's checks done | not run | 2:47 | 1:48 |
+| function checks done | 8:50 | 10:58 | 8:41 |
+| early sign-off run done, end of CI | 20:56 | 27:56 | 21:12 |
+| from the placed database to the end | 3:55 | 3:41 | 2:45 |
+| steps passed | 10 of 10 | 11 of 11 | 11 of 11 |
 
 ## Release 1.1
 
