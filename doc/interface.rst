@@ -537,13 +537,15 @@ BIP-8
 
 Each global lane has an eight-bit BIP accumulator, as in IEEE 802.3
 Clause 82.2.8 and Table 82-4. Every block sent on the lane, as it appears at
-the port after scrambling, adds into it. Bit i takes the XOR of the block bits
+the port after scrambling, adds into it. The blocks of a slot-round dropped
+at a full FIFO add as well, so the next marker on such a lane does not match
+the blocks that the lane carried. Bit i takes the XOR of the block bits
 b with b of at least 2 and (b-2) modulo 8 equal to i, and in addition block
 bit 0 goes into bit 3 and block bit 1 into bit 4. A marker carries the
 accumulated value as BIP3, and the accumulator then restarts with the marker
 block itself, BIP3 and BIP7 included. Reset clears every accumulator, and the
-first slot of a reconfigured channel clears those of all the channel's lanes
-before it adds its own blocks. The first marker on each lane after either
+first slot of a reconfigured channel clears those of the channel's lanes
+(see Registers for lanes past 63) before it adds its own blocks. The first marker on each lane after either
 therefore carries BIP3 8'h00 and BIP7 8'hFF.
 
 Idle deletion and underrun
@@ -594,8 +596,9 @@ Output timing
 -------------
 
 In FUNC_SYS the slots issue at up to 51 in every 64 clk_core cycles, evenly
-spread. A slot is also held back while 12 slots have issued whose read the
-write side has not yet seen through its synchronizer. The reader takes one
+spread. A slot is also held back while 12 slots have issued, and not been
+dropped, whose read the write side has not yet seen through its
+synchronizer. The reader takes one
 entry in every clk_pma cycle in which its synchronizer shows one. Where a
 cycle with fec_valid low falls between entries is not specified.
 
@@ -606,7 +609,10 @@ read address is presented in clk_pma cycle 0 is at the fec\_ port in cycle 8.
 
 An entry that arrives at a full FIFO is dropped and counted in OVERFLOW. Its
 slot still frees its entry and advances the channel's context, so the line
-loses those four blocks. Only a stopped clk_pma fills the FIFO.
+loses those four blocks. Only a stopped clk_pma fills the FIFO. While
+clk_pma is stopped in FUNC_SYS the calendar goes on issuing, so every
+slot-round is dropped once the FIFO is full, and the MAC's entries are freed,
+credited and lost until clk_pma runs again.
 
 Clock switch
 ------------
@@ -888,10 +894,11 @@ Channel types are 0 for 10GBASE-R (1 lane), 1 for 25GBASE-R (1 lane), 2 for
 40GBASE-R (4 lanes) and 3 for 100GBASE-R (20 lanes). Software keeps the lanes
 of enabled channels disjoint and F+L at most 40. The block checks neither
 rule. Two enabled channels with a lane in common both send blocks on it.
-Every block that either sends on the lane adds into its BIP-8, and a marker
-of either restarts it. Lane numbers are computed modulo 64, and a lane above
+Every block that a multi-lane channel sends on the lane adds into its BIP-8,
+and a marker of either restarts it. A one-lane channel's blocks never add. Lane numbers are computed modulo 64, and a lane above
 39 has no BIP-8 accumulator, so its markers carry BIP3 8'h00 and BIP7
-8'hFF.
+8'hFF. The restart clears lanes F to F+L-1 counted before that modulo, so a
+lane reached past 63 keeps its BIP-8.
 
 Standby registers are copied into the active configuration by a commit. The
 active configuration resets to the standby reset values. The counters behind
@@ -925,7 +932,8 @@ ahb_hresetn. After ahb_hresetn has withdrawn a request, COMMIT can still read
 time is ignored, standby writes get OKAY, and no commit-done cause follows.
 
 A commit that changes a channel's enable, type or first lane restarts that
-channel from the initial context. A commit that changes clk_sel starts a
+channel from the initial context, and its deletion hold-off counter runs on.
+A commit that changes clk_sel starts a
 clock switch, as given under Clock switch.
 
 Writes to the other registers during a commit, and every read, get OKAY.
@@ -1167,7 +1175,8 @@ Traffic
    * - MAC entry for a disabled channel
      - stored, sent once the channel is enabled
    * - entry arriving at a full FIFO
-     - dropped, OVERFLOW counts it, IRQ_STATUS bit 4 sets
+     - dropped, OVERFLOW counts it, IRQ_STATUS bit 4 sets; with clk_pma
+       stopped in FUNC_SYS, every slot-round until it runs again
    * - traffic during a clock switch
      - held in the buffers and sent after the switch, as given under Clock
        switch
@@ -1175,8 +1184,8 @@ Traffic
      - The order is free. Any all-idle entry may be deleted, as given under
        Idle deletion.
    * - two enabled channels with a lane in common
-     - both send on the lane, and its BIP-8 takes the blocks of both, as
-       given under Registers
+     - both send on the lane, and its BIP-8 takes the blocks of the
+       multi-lane channels, as given under Registers
 
 Withdrawn commit cases
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -366,8 +366,8 @@ Each macro sits behind a wrapper with the kit's pin names. The kit's shipped
 model has other pins, so the project supplies its own model. Read data is
 valid in the cycle after the address, wmask is tied high, and the design never
 depends on a read during a write to the same address. Read pointers, credit
-pointers, the 128 idle flags, the context-valid and generation bits and the
-BIP-8 registers are flops.
+pointers, the 128 idle flags, the context-valid and generation bits, the
+deletion hold-off counters and the BIP-8 registers are flops.
 
 Clocks and modes
 ----------------
@@ -798,8 +798,8 @@ counts it.
 High mark
 ~~~~~~~~~
 
-The high mark is compared with the count of slots issued at C0 less the read
-pointer seen through its synchronizer, so it counts slots in C0 to C7 as well
+The high mark is compared with the count of slots issued at C0 and not
+dropped, less the read pointer seen through its synchronizer, so it counts slots in C0 to C7 as well
 as entries in the FIFO and is larger than the depth. It must be high enough
 that the reader never finds the FIFO empty in steady state at full load, and
 low enough that the write side never finds it full while clk_pma runs.
