@@ -61,6 +61,8 @@ signoff:
 	$(MAKE) --no-print-directory check-views-negative || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist || status=1; \
 	$(MAKE) --no-print-directory check-clock-switch-netlist-negative || status=1; \
+	$(MAKE) --no-print-directory check-switch-paths SWITCH_DB=$(FLOW_WORK)/eco.odb SWITCH_SPEF=$(eco_results)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory check-switch-paths-negative SWITCH_DB=$(FLOW_WORK)/eco.odb SWITCH_SPEF=$(eco_results)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
@@ -82,4 +84,6 @@ eco-signoff:
 	$(MAKE) --no-print-directory check-clock-switch-netlist-negative NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
 	$(eco_checks) check-xcheck check-clock-switch check-interface check-interface-negative || status=1; \
 	$(eco_checks) check-interface-netlist INTERFACE_NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v || status=1; \
+	$(MAKE) --no-print-directory check-switch-paths SWITCH_DB=$(function_db) SWITCH_SPEF=$(function_results)/6_final.spef \
+	  CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
 	exit $$status

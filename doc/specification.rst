@@ -476,8 +476,23 @@ insertion budget. The flops of the multiplexer are not on the scan chains.
 
 The sign-off constraints fix the multiplexer in each functional mode by case
 analysis on two pins, u_clock_switch/u_pma_enable/Y (pma_selected) and
-u_clock_switch/u_gate_sys/u_icg/ENA. The merged constraint set that the flow
-closes times every clk_core register under both source clocks.
+u_clock_switch/u_gate_sys/u_icg/ENA, at the mode's steady values. The paths
+that carry a switch are timed with those pins free: each enable leaves its
+synchronizer on the falling edge of its clock, and every load, the gates and
+the clk_core registers behind the switch included, takes it on the next
+rising edge, half a period later. The merged constraint set that the flow
+closes times every clk_core register under both source clocks, these paths
+included, so that repair sees them. At sign-off the project's switch paths
+check (``make check-switch-paths``) reads each functional mode's constraints,
+frees pma_selected and the open gate's enable, closes the other gate at its
+own enable, and requires setup and hold slack of at least zero on these paths
+at both corners: FUNC_LINE times pma_selected's clk_core loads, clk_core being
+clk_pma there, and FUNC_SYS its clk_pma loads and the clk_sys gate's enable.
+The sign-off modes keep the case analysis because with pma_selected free the
+crossing check also reads the mode bit's paths into clk_core in FUNC_SYS as
+crossings without a synchronizer; they are safe only because pma_selected
+changes while clk_core is stopped, which the clock switch simulation
+asserts at every switch.
 
 Mode switch
 ~~~~~~~~~~~
@@ -500,7 +515,12 @@ Each root gets its own tree of SLVT BUFx12 buffers, in clusters of at most 30
 sinks within 40 um. The tree builder estimates clock wires on M5, where they
 are routed. The glitch-free multiplexer is moved to the core's centre before
 the build, so that clk_core's tree starts there, and its two gates take
-their clock straight from the test multiplexers.
+their clock straight from the test multiplexers. The two flops of
+pma_selected's synchronizer take the falling edge from the net below the
+clk_pma register tree's root buffer rather than from a leaf. pma_selected has
+about 530 ps of logic to the FIFO's pacing in half a clk_pma period, and the
+earlier launch gives it about 75 ps, while the synchronizer stays within the
+80 ps skew of clk_pma and of the clk_core crossing.
 
 The register files' clock pins are held off the nets while the trees are
 built, since the builder would put all of them on one macro tree that

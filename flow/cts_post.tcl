@@ -173,6 +173,60 @@ foreach gate {u_clock_switch/u_gate_sys/u_icg u_clock_switch/u_gate_pma/u_icg} {
   utl::info FLW 934 "$gate: $removed tree buffers removed ahead of it"
 }
 
+# pma_selected's synchronizer on the top of the clk_pma register tree
+# pma_selected leaves this synchronizer on the falling edge of clk_pma, and every load, the clk_core registers
+# behind the switch included, takes it on the next rising edge. Through the FIFO's pointer bypass to its pacing
+# it has about 530 ps of logic. On a leaf of the register tree the synchronizer launched about 40 ps after
+# clk_core's registers take their clock, and these paths missed the half period by 45 ps after the tree
+# (FUNC_LINE, slow corner, placement parasitics). Its clock inverters therefore hang on the net below the
+# register tree's root buffer, which launches it about 75 ps earlier and keeps it within the 80 ps skew
+# targets of clk_pma and of the clk_core crossing (52.9 and 72.7 ps on that database), where the test
+# multiplexer's net itself, beside the gate, gave 190 ps of slack but about 200 ps of skew. The clk_sys
+# gate's enable has no such path and stays on its leaf.
+set moved 0
+set top ""
+foreach inst [$block getInsts] {
+  if {![string match u_clock_switch/u_sync_pma/* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  # each flop takes the falling edge through a clock inverter of its own, the tree's sink
+  set clock_pin [$inst findITerm CLK]
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      set clock_pin [[$iterm getInst] findITerm A]
+    }
+  }
+  set net [$clock_pin getNet]
+  set top ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[string match *_root_regs [$input getName]] && ![string match clknet_* [$input getName]]} {
+      set top $net
+      break
+    }
+    set net $input
+  }
+  if {$top eq ""} {
+    utl::error FLW 932 "[$inst getName]: no register tree root above its clock"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $top
+  incr moved
+}
+if {$moved != 2} {
+  utl::error FLW 932 "u_clock_switch/u_sync_pma: $moved flops found, two expected"
+}
+utl::info FLW 932 "u_clock_switch/u_sync_pma: its flops' clock inverters on [$top getName]"
+
 # Port budgets count from the mean clock arrival once the tree exists, so the merged constraints are read again
 # before repair. The clock group of the first reading goes first: kept, it leaves scan_clk timed against the
 # functional clocks in this session. The placed constraints name it group1.

@@ -99,10 +99,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pma] -to [get_clo
 set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_pma]
 set_false_path -hold -from [get_clocks clk_pma] -to [get_clocks clk_sys]
 
-# pma_selected changes only in a gap of clk_core, at least half a clk_pma period from any rising edge (the
-# clock switch simulation asserts this at every switch), and every sign-off mode holds it by case analysis.
-# Its half-cycle paths from the falling-edge synchronizer are left untimed here to match.
-set_false_path -through [get_pins u_clock_switch/u_pma_enable/Y]
+# pma_selected (u_clock_switch/u_pma_enable/Y) and the clk_sys gate's enable leave their synchronizers on the
+# falling edge of their own clock. Under that clock their loads, the gates and the clk_core registers included,
+# are timed against the next rising edge, half a period on; under the other clock they cross as above.
 
 # hclk is asynchronous: commits and snapshots cross by four-phase handshakes
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks {clk_sys clk_pma}]

@@ -22,7 +22,10 @@ set_case_analysis 0 [get_ports scan_en]
 # scan_clk and the scan inputs are held low outside the test modes, so no path starts at them
 set_case_analysis 0 [get_ports {scan_clk scan_in*}]
 
-# FUNC_SYS holds the mux on clk_sys: the clk_sys gate is enabled and the clk_pma gate is closed
+# FUNC_SYS holds the mux on clk_sys: the clk_sys gate is enabled and the clk_pma gate is closed. These are the
+# mode's steady values. The paths that carry a switch, from each enable's falling-edge synchronizer to its loads
+# on the next rising edge, are timed with these two pins free by the flow's merged constraints and by the
+# project's switch paths check (tests/switch_paths), at both corners.
 set_case_analysis 1 [get_pins u_clock_switch/u_gate_sys/u_icg/ENA]
 set_case_analysis 0 [get_pins u_clock_switch/u_pma_enable/Y]
 

@@ -27,3 +27,29 @@ CLOCK_DB ?= $(CURDIR)/build/flow/cts.odb
 
 check-negative-clocks:
 	CHECK_WORK=$(CHECK_WORK) CLOCK_DB=$(CLOCK_DB) bash tests/check_negative_clocks.sh
+
+# The glitch-free multiplexer's enables against their half-period budget, in both functional modes at both
+# corners, each in a session of its own. Give SWITCH_SPEF with a routed database.
+SWITCH_DB ?= $(CURDIR)/build/flow/eco.odb
+switch_env = FLOW_DB=$(SWITCH_DB) FLOW_HOME=$(FLOW_HOME) $(if $(SWITCH_SPEF),FLOW_SPEF=$(SWITCH_SPEF))
+
+.PHONY: check-switch-paths check-switch-paths-negative
+
+check-switch-paths:
+	rm -rf $(CHECK_WORK)/switch_paths
+	mkdir -p $(CHECK_WORK)/switch_paths
+	status=0; \
+	for corner in slow fast; do \
+	  for mode in FUNC_SYS FUNC_LINE; do \
+	    $(switch_env) FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_REPORTS=$(CHECK_WORK)/switch_paths \
+	      openroad -no_splash -no_init -threads 2 -exit tests/switch_paths/switch_paths.tcl \
+	      > $(CHECK_WORK)/switch_paths/$$mode.$$corner.log 2>&1 || status=1; \
+	    cat $(CHECK_WORK)/switch_paths/$$mode.$$corner.switch 2>/dev/null \
+	      || { tail -5 $(CHECK_WORK)/switch_paths/$$mode.$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# the same check on two bad inputs, each of which must fail: pma_selected held as before, and a budget below the paths
+check-switch-paths-negative:
+	CHECK_WORK=$(CHECK_WORK) SWITCH_DB=$(SWITCH_DB) SWITCH_SPEF=$(SWITCH_SPEF) bash tests/check_negative_switch.sh
