@@ -31,11 +31,28 @@ $(function_work)/cone.json: $(flow_results)/1_2_yosys.v $(eco_synth) eco/eco_con
 
 eco-route: $(function_work)/patched.odb
 
-$(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json eco/eco_function.tcl flow/eco_route.tcl
-	FLOW_DB=$(FLOW_WORK)/eco.odb ECO_CONE=$(function_work)/cone.json FLOW_ECO_DB=$@ \
+# The router takes one round a session: violations that a round leaves are routed again in a new session
+# (flow/eco_reroute.tcl), at most two more times.
+eco_left = $(function_work)/left_nets.tcl
+
+$(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json eco/eco_function.tcl flow/eco_route.tcl flow/eco_reroute.tcl
+	rm -f $(eco_left) $(function_work)/routing.odb
+	FLOW_DB=$(FLOW_WORK)/eco.odb ECO_CONE=$(function_work)/cone.json FLOW_ECO_DB=$(function_work)/routing.odb \
 	  FLOW_ECO_SPEF=$(function_work)/patched.spef FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
+	  ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) \
 	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit eco/eco_function.tcl \
 	  > $(function_work)/patched.log 2>&1 || (tail -30 $(function_work)/patched.log; false)
+	for session in 2 3; do \
+	  test -e $(eco_left) || break; \
+	  FLOW_DB=$(function_work)/routing.odb FLOW_ECO_DB=$(function_work)/routing.odb \
+	    FLOW_ECO_SPEF=$(function_work)/patched.spef FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
+	    ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) ECO_ROUTE_TAG=session$$session \
+	    openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_reroute.tcl \
+	    >> $(function_work)/patched.log 2>&1 || { tail -30 $(function_work)/patched.log; exit 1; }; \
+	done
+	test ! -e $(eco_left) || { cat $(eco_left); echo "functional ECO: routing violations left after three sessions"; exit 1; }
+	grep -E "FLW-09(8[2-6]|9[45])" $(function_work)/patched.log
+	mv $(function_work)/routing.odb $@
 	cat $(function_work)/eco_function.txt
 
 # slew and hold stages on the patched database, then the flow's final report and GDS for the variant

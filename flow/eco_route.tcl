@@ -64,6 +64,20 @@ proc eco_place {added} {
   check_placement
 }
 
+# whether a shape touches one of the boxes (area is their bounding box, or empty for none)
+proc eco_near {x1 y1 x2 y2 area near} {
+  if {[llength $area] == 0 || $x2 < [lindex $area 0] || $x1 > [lindex $area 2] || $y2 < [lindex $area 1]
+      || $y1 > [lindex $area 3]} {
+    return 0
+  }
+  foreach box $near {
+    if {$x2 >= [lindex $box 0] && $x1 <= [lindex $box 2] && $y2 >= [lindex $box 1] && $y1 <= [lindex $box 3]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Every net outside the given ones becomes special wiring, which the router routes around and leaves alone.
 # A net with wiring inside one of the near boxes is released instead: its wires go, its guides stay, and the
 # router takes it with the changed nets.
@@ -98,14 +112,8 @@ proc eco_hold_nets {changed near} {
         set y1 [$shape yMin]
         set x2 [$shape xMax]
         set y2 [$shape yMax]
-        if {[llength $area] > 0 && !$inside && $x2 >= [lindex $area 0] && $x1 <= [lindex $area 2]
-            && $y2 >= [lindex $area 1] && $y1 <= [lindex $area 3]} {
-          foreach box $near {
-            if {$x2 >= [lindex $box 0] && $x1 <= [lindex $box 2] && $y2 >= [lindex $box 1] && $y1 <= [lindex $box 3]} {
-              set inside 1
-              break
-            }
-          }
+        if {!$inside && [eco_near $x1 $y1 $x2 $y2 $area $near]} {
+          set inside 1
         }
         if {[$shape isVia]} {
           set via [$shape getTechVia]
@@ -118,19 +126,26 @@ proc eco_hold_nets {changed near} {
         }
       }
     }
+    global eco_patches
+    set patches {}
+    if {[dict exists $eco_patches [$net getName]]} {
+      set patches [dict get $eco_patches [$net getName]]
+    }
+    foreach patch $patches {
+      if {!$inside && [eco_near {*}[lrange $patch 1 4] $area $near]} {
+        set inside 1
+      }
+    }
     if {$inside} {
       odb::dbSWire_destroy $special
       odb::dbWire_destroy $wire
       lappend released $net
       continue
     }
-    global eco_patches
-    if {[dict exists $eco_patches [$net getName]]} {
-      set tech [ord::get_db_tech]
-      foreach patch [dict get $eco_patches [$net getName]] {
-        lassign $patch layer x1 y1 x2 y2
-        odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
-      }
+    set tech [ord::get_db_tech]
+    foreach patch $patches {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
     }
     set guides [eco_take_guides $net]
     $wire detach
@@ -172,7 +187,12 @@ proc eco_release_nets {wires} {
   }
 }
 
-proc eco_route_end {touched cells} {
+# touched: nets to route; cells: new or changed cells; boxes: further areas whose nets are routed again.
+# ECO_SESSION_ROUNDS caps the router's rounds in this session. Where ECO_LEFT_NETS names a file, the nets and
+# boxes of violations left after the last round are written to it for a session of its own (flow/eco_reroute.tcl),
+# since a second round in the same session stopped on the router's view of the first (DRT-0218); without it
+# they stop the stage.
+proc eco_route_end {touched cells {boxes {}}} {
   global eco_fill
   set block [ord::get_db_block]
   set changed [dict create]
@@ -191,8 +211,17 @@ proc eco_route_end {touched cells} {
     set box [$inst getBBox]
     lappend near [list [expr {[$box xMin] - 500}] [expr {[$box yMin] - 500}] [expr {[$box xMax] + 500}] [expr {[$box yMax] + 500}]]
   }
+  foreach box $boxes {
+    lappend near $box
+  }
+  set rounds 3
+  if {[info exists ::env(ECO_SESSION_ROUNDS)]} {
+    set rounds $::env(ECO_SESSION_ROUNDS)
+  }
   set released [dict create]
-  for {set round 1} {$round <= 3} {incr round} {
+  set left_nets {}
+  set left_boxes {}
+  for {set round 1} {$round <= $rounds} {incr round} {
     set held [eco_hold_nets $changed $near]
     foreach net [dict get $held released] {
       dict set changed $net 1
@@ -200,6 +229,9 @@ proc eco_route_end {touched cells} {
     }
     utl::info FLW 982 "round $round: [dict size [dict get $held wires]] nets held, [dict size $changed] to route"
     set report $::env(FLOW_REPORTS)/eco_route_drc_$round.rpt
+    if {[info exists ::env(ECO_ROUTE_TAG)]} {
+      set report $::env(FLOW_REPORTS)/eco_route_drc_$::env(ECO_ROUTE_TAG)_$round.rpt
+    }
     foreach access_point [$block getAccessPoints] {
       odb::dbAccessPoint_destroy $access_point
     }
@@ -209,13 +241,23 @@ proc eco_route_end {touched cells} {
     # nets of the start design in the router's last violations are routed again in the next round
     set violations 0
     set more 0
+    set left_nets {}
+    set left_boxes {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {
       if {[string match "violation type:*" $line]} {
         incr violations
       }
+      if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        lappend left_boxes [list [expr {round(($x1 - 0.5) * $dbu)}] [expr {round(($y1 - 0.5) * $dbu)}] \
+          [expr {round(($x2 + 0.5) * $dbu)}] [expr {round(($y2 + 0.5) * $dbu)}]]
+      }
       foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet $name]
+        if {$net ne "NULL" && $name ni $left_nets} {
+          lappend left_nets $name
+        }
         if {$net ne "NULL" && ![dict exists $changed $net]} {
           dict set changed $net 1
           dict set released $net 1
@@ -233,8 +275,15 @@ proc eco_route_end {touched cells} {
     }
     set near {}
   }
-  if {$violations > 0} {
+  if {$violations > 0 && [info exists ::env(ECO_LEFT_NETS)]} {
+    set file [open $::env(ECO_LEFT_NETS) w]
+    puts $file [list nets $left_nets boxes $left_boxes]
+    close $file
+    utl::warn FLW 986 "$violations routing violations left after $rounds rounds, [llength $left_nets] nets for a new session"
+  } elseif {$violations > 0} {
     utl::error FLW 984 "$violations routing violations left, see $report"
+  } elseif {[info exists ::env(ECO_LEFT_NETS)]} {
+    file delete $::env(ECO_LEFT_NETS)
   }
 
   utl::info FLW 985 "[dict size $changed] nets routed, [dict size $released] of them only because they ran over a changed pin"
