@@ -185,6 +185,7 @@ foreach gate {u_clock_switch/u_gate_sys/u_icg u_clock_switch/u_gate_pma/u_icg} {
 # gate's enable has no such path and stays on its leaf.
 set moved 0
 set top ""
+set inverter_pins {}
 foreach inst [$block getInsts] {
   if {![string match u_clock_switch/u_sync_pma/* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
     continue
@@ -218,14 +219,28 @@ foreach inst [$block getInsts] {
   if {$top eq ""} {
     utl::error FLW 932 "[$inst getName]: no register tree root above its clock"
   }
-  $clock_pin disconnect
-  $clock_pin connect $top
+  lappend inverter_pins $clock_pin
   incr moved
 }
 if {$moved != 2} {
   utl::error FLW 932 "u_clock_switch/u_sync_pma: $moved flops found, two expected"
 }
-utl::info FLW 932 "u_clock_switch/u_sync_pma: its flops' clock inverters on [$top getName]"
+# One BUFx4f SLVT ahead of the two inverters: hung straight on that net, the synchronizer arrived 28 ps before
+# every other scan_clk register in SHIFT (skew 94.9 ps) and 82.7 ps from clk_core at the crossing in FUNC_LINE,
+# after routing (run r16, own clock check, slow corner). The buffer puts it about 19 ps later.
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] clkbuf_sync_pma]
+set delayed [odb::dbNet_create $block clknet_sync_pma]
+$delayed setSigType CLOCK
+[$delay findITerm A] connect $top
+[$delay findITerm Y] connect $delayed
+foreach clock_pin $inverter_pins {
+  $clock_pin disconnect
+  $clock_pin connect $delayed
+}
+$delay setLocation {*}[[[lindex $inverter_pins 0] getInst] getLocation]
+$delay setPlacementStatus PLACED
+global_connect
+utl::info FLW 932 "u_clock_switch/u_sync_pma: its flops' clock inverters behind [$delay getName] on [$top getName]"
 
 # Port budgets count from the mean clock arrival once the tree exists, so the merged constraints are read again
 # before repair. The clock group of the first reading goes first: kept, it leaves scan_clk timed against the
