@@ -5,35 +5,35 @@ pcs_tx,bench_line_gbps,200
 pcs_tx,bench_line_latency_cycles,8
 pcs_tx,bench_window_end_ns,4234
 pcs_tx,bench_window_start_ns,1733
-pcs_tx,cell_area_um2,8844.07
+pcs_tx,cell_area_um2,8916.37
 pcs_tx,core_area_um2,17204.1
 pcs_tx,die_area_um2,18309.9
 pcs_tx,excepted_endpoints,7740
 pcs_tx,exceptions,33
-pcs_tx,hold_slack_ns,0.004119
+pcs_tx,hold_slack_ns,0.004821
 pcs_tx,max_delays_ns,1
 pcs_tx,period_ns,1
-pcs_tx,power_mw,69.9201
-pcs_tx,setup_slack_ns,0.089772
+pcs_tx,power_mw,70.1467
+pcs_tx,setup_slack_ns,0.093334
 pcs_tx,synth_cells,53156
 pcs_tx,timed_endpoints,56387
-pcs_tx,wire_length_um,327088
+pcs_tx,wire_length_um,330476
 pcs_tx_eco,bench_fifo_fill_high,5
 pcs_tx_eco,bench_fifo_fill_low,4
 pcs_tx_eco,bench_line_gbps,200
 pcs_tx_eco,bench_line_latency_cycles,8
 pcs_tx_eco,bench_window_end_ns,4234
 pcs_tx_eco,bench_window_start_ns,1733
-pcs_tx_eco,cell_area_um2,8844.46
+pcs_tx_eco,cell_area_um2,8916.76
 pcs_tx_eco,core_area_um2,17204.1
 pcs_tx_eco,die_area_um2,18309.9
 pcs_tx_eco,excepted_endpoints,7748
 pcs_tx_eco,exceptions,33
-pcs_tx_eco,hold_slack_ns,0.004365
+pcs_tx_eco,hold_slack_ns,0.005098
 pcs_tx_eco,max_delays_ns,1
 pcs_tx_eco,period_ns,1
-pcs_tx_eco,power_mw,69.921
-pcs_tx_eco,setup_slack_ns,0.088831
+pcs_tx_eco,power_mw,70.1488
+pcs_tx_eco,setup_slack_ns,0.094675
 pcs_tx_eco,synth_cells,53773
 pcs_tx_eco,timed_endpoints,56387
-pcs_tx_eco,wire_length_um,327270
+pcs_tx_eco,wire_length_um,330572

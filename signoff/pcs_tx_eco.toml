@@ -10,8 +10,9 @@ synth = "build/eco/source/build/flow/results/asap7/pcs_tx/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pcs_tx/function/6_final.odb"
 gds = "build/flow/results/asap7/pcs_tx/function/6_final.gds"
 
-# Release 1.1's final database is the start. No start cell may move; the cells that the ECO adds and the
-# fill cells that it takes away from under them are listed by name.
+# The base layout's final database, built by the flow in the same build folder, is the start. No start
+# cell may move; the cells that the ECO adds and the fill cells that it takes away from under them are
+# listed by name.
 [frozen]
 start = "build/flow/results/asap7/pcs_tx/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
