@@ -314,7 +314,7 @@ below are those that could be shown.
        cone.
      - minor
      - The configuration names the resynthesized patched netlist, the ECO
-       database and GDS, and a [frozen] table with release 1.1's final
+       database and GDS, and a [frozen] table with the base layout's final
        database as its start.
      - signoff run of pcs_tx_eco (frozen, equiv, goals)
      - see the release 1.2 run record

@@ -16,14 +16,16 @@ build/flow/views. The LEF abstract and the six timing models are also kept
 in views/ of the repository, and sign-off compares them with the rebuilt
 ones.
 
-Release 1.2 is a functional ECO on release 1.1's database, and ``make
-eco-views`` builds its views from the ECO database into
+Release 1.2 is a functional ECO on the base layout's database, which is
+release 1.1's RTL laid out again with the clock switch's enable paths timed
+(run r16), and ``make eco-views`` builds its views from the ECO database into
 build/flow/views_eco, with its timing models kept in views/eco/. Ports,
 pins and outline are frozen, so release 1.2's LEF abstract is byte for byte
 release 1.1's, and the top's floorplan and routing need no change. The GDS,
-netlist, SPEF and timing models are new: the ECO adds five gates next to
-the AHB slave and the active configuration and reroutes the nets around
-them. The constraints are unchanged. The new path from the AHB slave's
+netlist, SPEF and timing models are new: the base is a new layout, and
+the ECO adds five gates next to the AHB slave and the active configuration
+and reroutes the nets around them. The sign-off constraints of the modes
+are unchanged. The new path from the AHB slave's
 delayed reset into clk_core falls under the bound that the constraints
 already give every hclk crossing.
 
@@ -99,10 +101,11 @@ Clocks
 clk_core is made inside the block by a glitch-free multiplexer and never
 leaves it. Each port clock enters through a test multiplexer, and the trees
 are built inside the block, so the top delivers each clock to its pin only.
-The figures below are the routed block's at the slow corner (run r14, the
-flow's extracted parasitics). Each register and register-file clock pin's
-arrival is the active edge midway between early and late. Insertion is the
-latest of those arrivals in the clock's domain, and skew their spread.
+The figures below are the routed block's at the slow corner (release 1.2,
+run r17, the flow's extracted parasitics). Each register and register-file
+clock pin's arrival is the active edge midway between early and late.
+Insertion is the latest of those arrivals in the clock's domain, and skew
+their spread.
 
 .. list-table::
    :header-rows: 1
@@ -115,40 +118,45 @@ latest of those arrivals in the clock's domain, and skew their spread.
      - root
    * - FUNC_SYS
      - clk_core
-     - 323.6
-     - 28.4
+     - 335.4
+     - 33.6
      - clk_sys port, through the glitch-free multiplexer
    * - FUNC_LINE
      - clk_core
-     - 333.6
-     - 28.4
+     - 335.6
+     - 33.6
      - clk_pma port, through the glitch-free multiplexer
    * - both
      - clk_sys
-     - 298.3
-     - 25.8
+     - 293.6
+     - 23.0
      - clk_sys port
    * - both
      - clk_pma
-     - 316.7
-     - 28.0
+     - 283.4
+     - 54.6
      - clk_pma port
    * - both
      - hclk
-     - 317.6
-     - 35.4
+     - 318.9
+     - 37.5
      - hclk port
    * - SHIFT
      - scan_clk
-     - 330.4
-     - 58.8
+     - 341.7
+     - 95.8
      - scan_clk port, every register
 
 The skew between clk_core and its synchronous partner over the registers
-that a timed path joins is 37.3 ps in FUNC_SYS and 29.3 ps in FUNC_LINE. At
-the fast corner the functional insertion delays are between 176.7 and
-200.3 ps, and scan_clk's in SHIFT is 207.9 ps. Every figure is within the
-specification's targets (350 ps, 420 ps for clk_core, 80 ps of skew).
+that a timed path joins is 42.6 ps in FUNC_SYS and 85.1 ps in FUNC_LINE. At
+the fast corner the functional insertion delays are between 171.6 and
+203.4 ps, and scan_clk's in SHIFT is 215.8 ps. Two figures miss the
+specification's 80 ps of skew, scan_clk's in SHIFT and the FUNC_LINE
+crossing: the two flops of pma_selected's synchronizer are clocked from the
+top of the clk_pma register tree, 28 to 41 ps ahead of every other
+register, so that pma_selected meets its half period. Neither concerns the
+top: both lie inside the block, and the port registers stay within their
+budgets' reference.
 
 The block's port registers are timed against the mean clock arrival at those
 registers, so the top balances its own registers at the mac\_, fec\_ and
@@ -177,6 +185,12 @@ Constraints by mode
        clk_pma and hclk are held at 0. Every register is on scan_clk, and no
        chain crosses a clock domain. Every other port is timed against
        scan_clk with the scan ports' budget of 40%.
+
+The case analysis of the functional modes states the multiplexer's steady
+state. The paths that carry a switch, from each gate enable's falling-edge
+synchronizer to its loads on the next rising edge, are internal to the block
+and timed by its flow and its own switch paths check; they need nothing from
+the top.
 
 .. list-table::
    :header-rows: 1

@@ -1323,8 +1323,9 @@ Functional ECO
 --------------
 
 Release 1.2 carries the withdrawn-commit fix of the Resets and crossings
-section as a functional ECO on release 1.1's routed database. Release 1.1's
-RTL and scripts are unchanged, so that make rebuilds its database. The RTL
+section as a functional ECO on the routed database of the base layout, which
+is release 1.1's RTL. Its RTL stays unchanged, so that make rebuilds the base
+database. The RTL
 and test change is a patch that make applies to a copy of the tree, and the
 copy is synthesized with the frozen synthesis script.
 

@@ -176,6 +176,33 @@ database. Area is the standard-cell and macro area that the flow reports.
      - incremental
      - 46 routing markers, 7 judged DRC markers
      - 8,844 standard cells and macros, 61.2%
+   * - r16
+     - rebuild from release 1.1's RTL with the clock switch's enable paths
+       timed (flow's false path dropped, own switch paths check,
+       pma_selected's synchronizer clocked from the top of the clk_pma
+       register tree); whole sign-off (SIGNOFF PASS); switch paths +11.6 ps
+       at SS; own clock check misses scan_clk skew in SHIFT (94.9 ps) and
+       the FUNC_LINE crossing (82.7 ps)
+     - +93.3
+     - +111.4
+     - 0
+     - +4.8 (fast)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 8,916 standard cells and macros, 61.6%
+   * - r17
+     - functional ECO of design review L1 on r16's database (5 gates, 0
+       start cells moved, 101 nets routed in one round, held wires'
+       patches held), release 1.2; sign-off of the ECO database fails
+       routing (26 markers) and DRC (2 markers), each between a rerouted
+       and a held net
+     - +94.7
+     - +111.4
+     - 0
+     - +5.1 (fast)
+     - incremental
+     - 26 routing markers, 2 judged DRC markers
+     - 8,917 standard cells and macros, 61.6%
 
 RTL freeze
 ----------
@@ -185,7 +212,7 @@ from. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. Commit 280f449
 changed only the assertions, which synthesis ignores, after they failed
 under random initial values (f04). The RTL is frozen at 280f449, from which
-r11 to r14 were built.
+r11 to r14 and r16 were built.
 
 Function checks
 ---------------

@@ -14,7 +14,7 @@ One layout closes three modes: FUNC_SYS (clk_core on clk_sys), FUNC_LINE
 
 ![routed layout](runs/pictures/routed.png)
 
-Routed layout of run r14 (release 1.1), drawn by flow/picture.py from the routed database:
+Routed layout of run r16 (the base layout of release 1.2), drawn by flow/picture.py from the routed database:
 the five buffer register files and the two context register files in dark
 grey (column A at the west edge, column B with the context files above and
 below), and the standard cells coloured by unit (MAC side red, read control
@@ -28,110 +28,133 @@ build folder in a fresh clone of commit cf6cacd (run r14), in one
 uninterrupted run of 4 h 6 min; its whole `signoff run --record` ended in
 SIGNOFF PASS and every own check that follows it passed, and `signoff run
 --release` passed on that build. Release 1.0 was the database of run r12.
+Release 1.1's flow false-pathed the clock switch's enable paths, so they
+were never timed on its database.
 
-Release 1.2, the functional ECO for design review L1 on release 1.1's
-database (run r15, from the flow scripts of commit 570e7f4), is **not signed off**. Its sign-off run passes every
-check but routing (46 markers) and DRC (7 markers), which stand in
-`signoff/pending` with their cause. The defect is fixed in it: after an
-ahb_hresetn that withdraws a pending commit, the commit is applied with the
-bank written before the reset or not at all, and all 30 interface cases
-pass on the patched RTL, its synthesized netlist and the ECO's final
+Release 1.2 is **not signed off**. It is the functional ECO for design
+review L1 (run r17) on the base layout of run r16: release 1.1's RTL laid
+out again at commit e5cb7a3 with the clock switch's enable paths timed
+against their half period. The base's whole sign-off run ended in SIGNOFF
+PASS. The ECO's run passes every check but routing (26 markers) and DRC (2
+markers), which stand in `signoff/pending` with their cause after the three
+attempts that the run records give. On both databases the own clock check
+misses two of the specification's skew targets, both through the new clock
+of pma_selected's synchronizer: scan_clk's skew in SHIFT (95.8 ps on the
+ECO database against 80 ps) and the clk_core to clk_pma crossing in
+FUNC_LINE (85.1 ps against 80 ps). The defect is fixed in release 1.2:
+after an ahb_hresetn that withdraws a pending commit, the commit is applied
+with the bank written before the reset or not at all, and all 30 interface
+cases pass on the patched RTL, its synthesized netlist and the ECO's final
 netlist.
 
 ## Targets and results
 
 Release 1.1's figures come from run r14 (runs/r14_clean_rebuild.rst),
-release 1.2's from run r15 (runs/r15_functional_eco.rst): sign-off figures
-from the whole `signoff run`, with parasitics that it extracts, and clock
-figures from the own clock check that follows it (flow extraction). The
-DRC deck ran on the windows that signoff draws. Release 1.1's RTL is frozen
-at 280f449; release 1.2's is that RTL with eco/commit_withdraw.patch.
+release 1.2's from run r17 (runs/r17_functional_eco.rst) on the base of run
+r16 (runs/r16_switch_paths.rst): sign-off figures from the whole `signoff
+run`, with parasitics that it extracts, and clock and switch path figures
+from the own checks that follow it (flow extraction). The DRC deck ran on
+the windows that signoff draws. The RTL of both is frozen at 280f449;
+release 1.2's is that RTL with eco/commit_withdraw.patch.
 
-| target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r15, ECO with the flow scripts of 570e7f4) |
+| target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r17 on r16, e5cb7a3 and e55ba59) |
 |---|---|---|---|
 | line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | 200.000 Gb/s, FIFO fill 4 to 5 |
 | FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles | 8 cycles |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +89.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps | FUNC_SYS +88.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS | +4.4 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.9 ps at SS |
-| insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 323.6 / 333.6 ps, clk_sys 298.3, clk_pma 316.7, hclk 317.6, scan_clk 330.4 ps | clk_core 324.3 / 335.3 ps, clk_sys 298.4, clk_pma 317.7, hclk 318.0, scan_clk 331.2 ps |
-| skew within each domain | at most 80 ps | 25.8 to 35.4 ps, scan_clk 58.8 ps | 25.8 to 35.3 ps, scan_clk 59.1 ps |
-| skew between clk_core and its partner at the crossing | at most 80 ps | 37.3 ps (FUNC_SYS), 29.3 ps (FUNC_LINE) | 37.8 ps (FUNC_SYS), 30.0 ps (FUNC_LINE) |
-| clock-pin slew at TT | at most 60 ps (signoff) | 52.2 ps | 52.0 ps |
-| slew, capacitance, fanout | Liberty limits (signoff) | no pin over; worst slew 257.2 ps at SS, worst load 19.2 fF at FF | no pin over; worst slew 257.4 ps at SS, worst load 19.2 fF at FF |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +89.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps | FUNC_SYS +94.7 ps, FUNC_LINE +111.4 ps, SHIFT +4,611 ps |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS | +5.1 ps at FF (every mode), +26.4 ps at SS |
+| clock switch enables, half a period (pma_selected, clk_sys gate enable) | no negative slack, SS and FF | not timed (false path in the flow, case analysis at sign-off) | pma_selected setup +11.6 ps (clk_pma loads) and +22.6 ps (clk_core loads) at SS, hold +664.8 ps or more; clk_sys gate enable setup +120.3 ps, hold +656.6 ps or more |
+| insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 323.6 / 333.6 ps, clk_sys 298.3, clk_pma 316.7, hclk 317.6, scan_clk 330.4 ps | clk_core 335.4 / 335.6 ps, clk_sys 293.6, clk_pma 283.4, hclk 318.9, scan_clk 341.7 ps |
+| skew within each domain | at most 80 ps | 25.8 to 35.4 ps, scan_clk 58.8 ps | 23.0 to 54.6 ps, **scan_clk 95.8 ps** |
+| skew between clk_core and its partner at the crossing | at most 80 ps | 37.3 ps (FUNC_SYS), 29.3 ps (FUNC_LINE) | 42.6 ps (FUNC_SYS), **85.1 ps (FUNC_LINE)** |
+| clock-pin slew at TT | at most 60 ps (signoff) | 52.2 ps | 56.4 ps |
+| slew, capacitance, fanout | Liberty limits (signoff) | no pin over; worst slew 257.2 ps at SS, worst load 19.2 fF at FF | no pin over; worst slew 288.5 ps at SS, worst load 19.5 fF at FF |
 | static IR drop per rail | 3% | 1.61% VDD, 1.72% VSS (estimate: register-file power from Liberty and the specification) | 1.61% VDD, 1.72% VSS (same estimate) |
-| outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | unchanged (frozen) |
-| routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router markers | 61.2%, 68,222 placed cells, 327,270 um of wire, 674,549 vias, **46 router markers** |
+| outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | unchanged |
+| routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router markers | 61.6%, 68,935 placed cells, 330,572 um of wire, 681,139 vias, **26 router markers** |
 | routing layers and M7 reservation | M1 to M7, one M7 track in three | held (floorplan check, signoff routing) | held (floorplan check) |
-| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | **7 judged DRC markers** (M3.S.6), LVS passed |
-| SLVT share | at most 32% of cells | 19.2% | 19.2% |
-| power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | 69.9 mW |
-| no clk_core pulse under half a clk_sys period | 0.5 ns | 0.500 ns over 68 switches, on the RTL and on the final netlist | 0.500 ns, on the patched RTL and the ECO netlist |
+| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | **2 judged DRC markers** (M3.S.6), LVS passed |
+| SLVT share | at most 32% of cells | 19.2% | 19.6% (ECO database; 19.5% on r16, counted alike) |
+| power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | 70.1 mW, 47.9 mW of it in the register files |
+| no clk_core pulse under half a clk_sys period | 0.5 ns | 0.500 ns over 68 switches, on the RTL and on the final netlist | 0.500 ns over 68 switches, on the patched RTL and the ECO netlist; pma_selected at least 0.640 ns from every clk_core rising edge in the RTL simulation |
 | mode switch with traffic | later traffic matches the model | modeswitch run passes on the RTL and both netlists | the same on the patched RTL and both netlists |
 | withdrawn commit (design review L1) | never applied with the cleared bank | 12 of 13 interface cases pass, one listed miss | 30 of 30 pass on the patched RTL, its netlist and the ECO netlist |
 | mutants, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
 | coverage | 90% of lines and branches | 99.87% and 99.44% | 99.87% and 99.44% |
-| ECO cells added, start cells moved, nets routed again | at most 15, 0, at most 200 (specification, Functional ECO) | | 5, 0, 107 |
-| size | about 47,000 instances | 53,156 synthesized cells, 68,217 placed | 53,773 synthesized cells, 68,222 placed |
+| ECO cells added, start cells moved, nets routed again | at most 15, 0, at most 200 (specification, Functional ECO) | | 5, 0, 86 |
+| size | about 47,000 instances | 53,156 synthesized cells, 68,217 placed | 53,773 synthesized cells, 68,935 placed |
 
 Closed in release 1.1: every sign-off class, on one database rebuilt by
 one `make signoff` from a clean checkout, and every own check on it.
 Closed in release 1.2: finding L1 (the interface case
-commit_withdrawn_late_wrap1 now passes with the rest), every sign-off check
-of the ECO database but routing and DRC, and every own check on it; the ECO
-moved no start cell and left ports, pins, outline and clock tree as they
-were, and release 1.2's LEF is byte for byte release 1.1's. The hold ECO's
-last resort, delay buffers routed incrementally, now converges: on a
-planted miss of -18.2 ps it added three buffers and routed them to 0
-router violations (`make check-hold-eco`).
+commit_withdrawn_late_wrap1 now passes with the rest); the clock switch's
+enable paths are timed by the flow, whose repair sees them, and by `make
+check-switch-paths` at both corners, and meet their half period; every
+sign-off check of the ECO database but routing and DRC; the ECO moved no
+start cell and left ports, pins, outline and clock tree as they were, and
+release 1.2's LEF is byte for byte release 1.1's.
 
 Open, and listed:
 
-- Release 1.2's routing (46 markers) and DRC (7 markers): the incremental
-  route held every other net's wiring without the router's patch
-  rectangles, so the new wires keep too little corner spacing to them.
-  flow/eco_route.tcl now holds the patches too. Its two runs with them
-  left 5 router violations after the first round (a held net's patch
-  against a rerouted net on M2), and the second round, which reroutes that
-  net in the same session, stopped on DRT-0218 both with and without the
-  guides' connected-to-term flags. Neither reached sign-off.
-- `make signoff` has not been run from a clean checkout with the ECO: a
-  clean rebuild was started and stopped in the base's detailed routing.
-  `signoff run --release` has not been run for pcs_tx_eco, and there is no
-  tag v1.2.
+- The own clock check's scan_clk skew in SHIFT (94.9 ps on r16, 95.8 ps on
+  r17) and clk_core to clk_pma crossing skew in FUNC_LINE (82.7 and 85.1
+  ps), against 80 ps. pma_selected's paths have about 530 ps of logic in
+  half a clk_pma period; on a leaf of the register tree (release 1.1's
+  tree) its synchronizer left them 45 ps short after the tree, and on the
+  net below the tree's root buffer, where r16 clocks it, it launches early
+  enough but is the earliest register in both measures. A third layout,
+  with one SLVT buffer ahead of the synchronizer's clock inverters (about
+  19 ps later), was started and has no result in this release.
+- Release 1.2's routing (26 markers) and DRC (2 markers): each marker lies
+  between a rerouted net and a net whose wiring the incremental route held
+  as special wiring, and the router, which ended at 0 violations, did not
+  hold its new wires to the corner spacing against it. Three attempts
+  (r15 without the held wires' patches, 46 and 7; two r15 runs with them,
+  stopped in the router's second round; r17, 26 and 2); the release goes on
+  not signed off.
+- `make signoff` has not been run from a clean checkout with the ECO: r16
+  and r17 were built stage by stage in one build folder, r16 from the
+  clock tree on after a first try that shared its synthesis and placement,
+  and their own checks were run by hand in make signoff's order.
+- The hold ECO's delay buffers (`make check-hold-eco`) converged on a
+  planted miss on release 1.1's database (r15), before the patches were
+  held; not run on r16.
 - The remaining hazard of a withdrawn commit (design review E1: clk_pma
   returning within the clear's window) is stated in both specifications
   and not shown by any simulation.
 - A zero-delay simulation cannot show the mixed snapshot of finding L2.
-- The slew ECO's split stage (flow/eco_split.tcl), whose own incremental
-  route also reworked the whole die (r11), now places and routes through the
-  same procedures as the hold and functional ECOs. No run has had a load over
-  the slew limit since, so that branch has not run with them.
-- CI takes 21 min 12 s from a fresh clone with an empty HOME on an idle
-  machine (6f713bc, 11 of 11 steps), 1 min 12 s over the 20-minute aim.
-  Global placement at 15 threads took 11 min 12 s beside the function
-  checks and simulations, against 8 min 5 s at 8 threads at 4b7facb, so the
-  extra threads did not pay for themselves there.
+- The slew ECO's split stage (flow/eco_split.tcl) places and routes through
+  the same procedures as the hold and functional ECOs; no run since r11 has
+  had a load over the slew limit, so that branch has not run with them.
+- CI: the last landing's CI passed in 1,159 s (19 min 19 s); from a fresh
+  clone on an idle machine it took 21 min 12 s at 6f713bc (table below).
 
 ## Release 1.2
 
-Release 1.1's RTL and scripts are unchanged, so that `make` rebuilds its
-database. The RTL and test change is eco/commit_withdraw.patch, which `make
-eco-source` applies to a copy of the tree. The copy is synthesized with the
-frozen script, eco/eco_cone.py finds the registers whose inputs differ
-(two, the stages of clk_core's commit request synchronizer) and their cones
-(five gates), and eco/eco_function.tcl copies them into release 1.1's
-routed database, places them in fill space next to their registers with
-every start cell fixed, and routes only the nets whose pins changed and the
-nets that run over the new cells. flow/eco_route.tcl does that routing for
-the functional ECO and for the hold ECO's delay buffers: the router reworks
-every regular net that it reads, so every other net is held as special
-wiring and gets its own wiring back afterwards. The ECO has its own sign-off
-configuration (signoff/pcs_tx_eco.toml), with the locked limits, the
-patched netlist as its synthesis netlist, a [frozen] table with release
-1.1's final database as its start, its own goals and its views (views/eco
-for the timing models; the LEF is release 1.1's). The specification's
-Resets and crossings and Functional ECO sections and the interface
-specification's reset table give the change, its reason and its targets.
+Release 1.1's RTL is unchanged, so that `make` rebuilds the base database.
+The base flow differs from release 1.1's in the clock switch's enable paths:
+the flow's merged constraints no longer false-path them, and the clock tree
+step clocks pma_selected's synchronizer from the net below the clk_pma
+register tree's root buffer (flow/cts_post.tcl). The RTL and test change is
+eco/commit_withdraw.patch, which `make eco-source` applies to a copy of the
+tree. The copy is synthesized with the frozen script, eco/eco_cone.py finds
+the registers whose inputs differ (two, the stages of clk_core's commit
+request synchronizer) and their cones (five gates), and
+eco/eco_function.tcl copies them into the base's routed database, places
+them in fill space next to their registers with every start cell fixed, and
+routes only the nets whose pins changed and the nets that run over the new
+cells. flow/eco_route.tcl does that routing for the functional ECO and for
+the hold ECO's delay buffers: the router reworks every regular net that it
+reads, so every other net, with its patch rectangles, is held as special
+wiring and gets its own wiring back afterwards. Violations that a round
+leaves are routed again in a session of its own (flow/eco_reroute.tcl). The
+ECO has its own sign-off configuration (signoff/pcs_tx_eco.toml), with the
+locked limits, the patched netlist as its synthesis netlist, a [frozen]
+table with the base's final database as its start, its own goals and its
+views (views/eco for the timing models; the LEF is release 1.1's). The
+specification's Resets and crossings and Functional ECO sections and the
+interface specification's reset table give the change, its reason and its
+targets; its Glitch-free multiplexer section gives the switch paths' timing.
 
 ## Documents
 
@@ -166,9 +189,10 @@ timing across a hierarchy does not apply.
 | `make check-clock-switch-netlist` | the clock-switch simulation on the switch and mode control cut out of a final netlist (`NETLIST=`, default the views' netlist) |
 | `make check-interface` | directed cases for a commit withdrawn while clk_core is stopped, a datapath reset at the snapshot load and an entry sent without a credit, on release 1.1's RTL; one case is a listed miss there (tests/interface/misses), and CI passes when exactly the listed cases fail |
 | `make eco-source` | release 1.2's patched copy of the tree in `build/eco/source` (eco/commit_withdraw.patch), in which the frozen targets run unchanged (`make -C build/eco/source check-interface`, `check-interface-netlist INTERFACE_NETLIST=...`) |
-| `make eco-flow` | the functional ECO on release 1.1's final database: the patched copy's synthesis, the changed registers' cones, their placement and incremental route, the slew and hold stages, final report, GDS and picture (`build/flow/function.*`) |
+| `make eco-flow` | the functional ECO on the base's final database: the patched copy's synthesis, the changed registers' cones, their placement and incremental route, the slew and hold stages, final report, GDS and picture (`build/flow/function.*`) |
 | `make eco-views` | release 1.2's hand-off views under `build/flow/views_eco` |
-| `make check-hold-eco` | a hold miss planted in release 1.1's database (tests/cases/hold_miss_planted.tcl), which the hold ECO's routed delay buffers must mend |
+| `make check-hold-eco` | a hold miss planted in the base's final database (tests/cases/hold_miss_planted.tcl), which the hold ECO's routed delay buffers must mend |
+| `make check-switch-paths` | the clock switch's enable paths against half a period of their clock, with the pins that the functional modes hold freed, in FUNC_SYS and FUNC_LINE at both corners (`SWITCH_DB=`, `SWITCH_SPEF=`); `make check-switch-paths-negative` runs it on two bad inputs that it must fail |
 | `make signoff` | rebuilds from a clean checkout to GDS (with the slew and hold ECO stages), builds the views, and runs the whole sign-off and the own checks; then `make eco-signoff`, the same for the functional ECO on that database |
 
 `build/` is for generated files only. A clean checkout rebuilds everything
