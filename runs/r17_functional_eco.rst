@@ -129,6 +129,16 @@ r16 is the base's whole sign-off run, the ECO this run's.
      - passed
      - passed
 
+Release run
+-----------
+
+``signoff run signoff/pcs_tx_eco.toml --release -j 5 --out
+build/signoff/eco_release`` on this build, from commit 60df09b, ended
+SIGNOFF FAIL with 29 checks passed, the record among them (21 of 21 figures
+within 2% of runs/signoff.csv), and routing and DRC failed with the same 26
+and 2 markers; antenna, levels and faults were not applicable. It took 28
+min at 5 jobs beside a routing run.
+
 Own checks on the ECO database
 ------------------------------
 

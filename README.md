@@ -156,6 +156,14 @@ specification's Resets and crossings and Functional ECO sections and the
 interface specification's reset table give the change, its reason and its
 targets; its Glitch-free multiplexer section gives the switch paths' timing.
 
+`signoff run signoff/pcs_tx_eco.toml --release -j 5` on the r17 build, from
+commit 60df09b (the flow inputs of e5cb7a3 and e55ba59, the views and
+figures of the r16 and r17 sign-off runs), ended SIGNOFF FAIL: 29 checks
+passed, the record among them (21 figures compared), routing (26 markers)
+and DRC (2 markers) failed, and antenna, levels and faults were not
+applicable. The tag v1.2 is on the commit that records that run; release
+1.2 goes out not signed off, with the misses listed above.
+
 ## Documents
 
 | document | content |
