@@ -165,6 +165,24 @@ the 30 interface cases (30 pass, 30 caught with wrong expectations) and the
 loads at the slow corner in FUNC_LINE, hold +664.8 ps or more; the clk_sys
 gate's enable +120.3 ps).
 
+Hold ECO's delay buffers
+------------------------
+
+``make check-hold-eco FLOW_CORES=4 FLOW_ROUTE_CORES=4`` on r16's final
+database planted the hold miss of tests/cases/hold_miss_planted.tcl, which
+now lands on u_ahb_slave/standby_marker_period[12]'s scan input at -19.9 ps
+in SHIFT. The hold stage added three delay buffers, held every other net
+with its patches, routed 71 nets (67 of them over the new cells) to 0
+router violations in one round (152, 23, 17, 3, 3, 0) and ended with every
+hold slack over its margin, in 10 min::
+
+   [INFO FLW-0969] SHIFT: u_ahb_slave/standby_marker_period[12]$_SDFFE_PP0P_/SI at -19.9 ps, 3 delay buffers ahead of it
+   [INFO FLW-0983] round 1: 0 violations, 0 more nets to route
+   [INFO FLW-0964] SHIFT: every hold slack over its margin
+
+That layout was not given to signoff, so whether its new wires keep the
+corner spacing to the held wiring is not known.
+
 Layout
 ------
 

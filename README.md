@@ -92,7 +92,11 @@ enable paths are timed by the flow, whose repair sees them, and by `make
 check-switch-paths` at both corners, and meet their half period; every
 sign-off check of the ECO database but routing and DRC; the ECO moved no
 start cell and left ports, pins, outline and clock tree as they were, and
-release 1.2's LEF is byte for byte release 1.1's.
+release 1.2's LEF is byte for byte release 1.1's. The hold ECO's last
+resort, delay buffers routed incrementally with the held wires' patches,
+converges on r16's database: on a planted miss of -19.9 ps it added three
+buffers and routed 71 nets to 0 router violations (`make check-hold-eco`,
+r17 record); that layout was not given to signoff.
 
 Open, and listed:
 
@@ -116,9 +120,6 @@ Open, and listed:
   and r17 were built stage by stage in one build folder, r16 from the
   clock tree on after a first try that shared its synthesis and placement,
   and their own checks were run by hand in make signoff's order.
-- The hold ECO's delay buffers (`make check-hold-eco`) converged on a
-  planted miss on release 1.1's database (r15), before the patches were
-  held; not run on r16.
 - The remaining hazard of a withdrawn commit (design review E1: clk_pma
   returning within the clear's window) is stated in both specifications
   and not shown by any simulation.
