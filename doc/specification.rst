@@ -517,10 +517,11 @@ are routed. The glitch-free multiplexer is moved to the core's centre before
 the build, so that clk_core's tree starts there, and its two gates take
 their clock straight from the test multiplexers. The two flops of
 pma_selected's synchronizer take the falling edge from the net below the
-clk_pma register tree's root buffer rather than from a leaf. pma_selected has
-about 530 ps of logic to the FIFO's pacing in half a clk_pma period, and the
-earlier launch gives it about 75 ps, while the synchronizer stays within the
-80 ps skew of clk_pma and of the clk_core crossing.
+clk_pma register tree's root buffer, through one BUFx4f SLVT, rather than
+from a leaf. pma_selected has about 530 ps of logic to the FIFO's pacing in
+half a clk_pma period, and the earlier launch gives it about 55 ps, while
+the buffer keeps the synchronizer within the 80 ps skew of scan_clk in
+SHIFT, of clk_pma and of the clk_core crossing.
 
 The register files' clock pins are held off the nets while the trees are
 built, since the builder would put all of them on one macro tree that

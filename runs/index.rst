@@ -203,6 +203,19 @@ database. Area is the standard-cell and macro area that the flow reports.
      - incremental
      - 26 routing markers, 2 judged DRC markers
      - 8,917 standard cells and macros, 61.6%
+   * - r18
+     - r16's placement with one SLVT buffer ahead of pma_selected's
+       synchronizer's clock; every own clock check row passes (scan_clk
+       73.7 ps in SHIFT, FUNC_LINE crossing 65.7 ps), switch paths +13.9
+       ps; whole sign-off SIGNOFF PASS (28 passed, lock not
+       applicable in its worktree); no ECO on it yet
+     - +96.0
+     - +107.7
+     - 0
+     - +4.7 (fast)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 8,914 standard cells and macros, 61.6%
 
 RTL freeze
 ----------
@@ -212,7 +225,7 @@ from. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. Commit 280f449
 changed only the assertions, which synthesis ignores, after they failed
 under random initial values (f04). The RTL is frozen at 280f449, from which
-r11 to r14 and r16 were built.
+r11 to r14, r16 and r18 were built.
 
 Function checks
 ---------------

@@ -41,7 +41,13 @@ attempts that the run records give. On both databases the own clock check
 misses two of the specification's skew targets, both through the new clock
 of pma_selected's synchronizer: scan_clk's skew in SHIFT (95.8 ps on the
 ECO database against 80 ps) and the clk_core to clk_pma crossing in
-FUNC_LINE (85.1 ps against 80 ps). The defect is fixed in release 1.2:
+FUNC_LINE (85.1 ps against 80 ps). The base flow at this commit puts one
+SLVT buffer ahead of that synchronizer's clock (run r18,
+runs/r18_switch_sync_buffer.rst): on its base database every own clock
+check row passes (scan_clk 73.7 ps, the crossing 65.7 ps), the switch paths
+keep +13.9 ps, and its whole sign-off run ended in SIGNOFF PASS (28 passed; its lock
+check had no locked copy to compare with in the worktree that built it). The functional ECO has not run on it yet,
+so release 1.2 stays the ECO of r17 on r16. The defect is fixed in release 1.2:
 after an ahb_hresetn that withdraws a pending commit, the commit is applied
 with the bank written before the reset or not at all, and all 30 interface
 cases pass on the patched RTL, its synthesized netlist and the ECO's final
@@ -106,9 +112,10 @@ Open, and listed:
   half a clk_pma period; on a leaf of the register tree (release 1.1's
   tree) its synchronizer left them 45 ps short after the tree, and on the
   net below the tree's root buffer, where r16 clocks it, it launches early
-  enough but is the earliest register in both measures. A third layout,
-  with one SLVT buffer ahead of the synchronizer's clock inverters (about
-  19 ps later), was started and has no result in this release.
+  enough but is the earliest register in both measures. The third layout
+  (r18), with one SLVT buffer ahead of the synchronizer's clock inverters
+  (about 19 ps later), passes both rows and the switch paths; release 1.2
+  does not contain it, and the ECO has not run on it.
 - Release 1.2's routing (26 markers) and DRC (2 markers): each marker lies
   between a rerouted net and a net whose wiring the incremental route held
   as special wiring, and the router, which ended at 0 violations, did not
