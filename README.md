@@ -126,7 +126,10 @@ Open, and listed:
 - `make signoff` has not been run from a clean checkout with the ECO: r16
   and r17 were built stage by stage in one build folder, r16 from the
   clock tree on after a first try that shared its synthesis and placement,
-  and their own checks were run by hand in make signoff's order.
+  r18 from r16's placement in a worktree of its own, and their own checks
+  were run by hand in make signoff's order. At this commit the committed
+  ECO views (views/eco) and pcs_tx_eco's figures are still r17's, so the
+  ECO's sign-off fails its rebuilt views until the ECO runs on r18.
 - The remaining hazard of a withdrawn commit (design review E1: clk_pma
   returning within the clear's window) is stated in both specifications
   and not shown by any simulation.
@@ -143,7 +146,9 @@ Release 1.1's RTL is unchanged, so that `make` rebuilds the base database.
 The base flow differs from release 1.1's in the clock switch's enable paths:
 the flow's merged constraints no longer false-path them, and the clock tree
 step clocks pma_selected's synchronizer from the net below the clk_pma
-register tree's root buffer (flow/cts_post.tcl). The RTL and test change is
+register tree's root buffer (flow/cts_post.tcl; release 1.2's base, r16,
+hung it there directly, and at this commit one SLVT buffer stands between,
+r18). The RTL and test change is
 eco/commit_withdraw.patch, which `make eco-source` applies to a copy of the
 tree. The copy is synthesized with the frozen script, eco/eco_cone.py finds
 the registers whose inputs differ (two, the stages of clk_core's commit
