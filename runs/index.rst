@@ -176,6 +176,18 @@ database. Area is the standard-cell and macro area that the flow reports.
      - incremental
      - 46 routing markers, 7 judged DRC markers
      - 8,844 standard cells and macros, 61.2%
+   * - r16, first try
+     - release 1.1's flow without the false path through pma_selected;
+       the new switch paths check failed on the clock-tree database (-45.0
+       and -60.4 ps in FUNC_LINE), and the flow's repair stalled at -140
+       ps; stopped at global routing (record r16)
+     - 
+     - -45.0 (switch paths)
+     - 
+     - 
+     - 
+     - not routed
+     - 
    * - r16
      - rebuild from release 1.1's RTL with the clock switch's enable paths
        timed (flow's false path dropped, own switch paths check,

@@ -84,3 +84,11 @@ final netlist and its plain-mux negative all passed.
 
 This base has no functional ECO yet: release 1.2 stays the ECO of r17 on
 r16.
+
+Layout
+------
+
+.. image:: pictures/r18_routed.png
+
+Drawn by flow/picture.py from r18's routed database, with the colours of
+the README's picture.

@@ -42,7 +42,7 @@ misses two of the specification's skew targets, both through the new clock
 of pma_selected's synchronizer: scan_clk's skew in SHIFT (95.8 ps on the
 ECO database against 80 ps) and the clk_core to clk_pma crossing in
 FUNC_LINE (85.1 ps against 80 ps). The base flow at this commit puts one
-SLVT buffer ahead of that synchronizer's clock (run r18,
+SLVT buffer ahead of that synchronizer's clock (run r18, commit a01f3db,
 runs/r18_switch_sync_buffer.rst): on its base database every own clock
 check row passes (scan_clk 73.7 ps, the crossing 65.7 ps), the switch paths
 keep +13.9 ps, and its whole sign-off run ended in SIGNOFF PASS (28 passed; its lock
