@@ -137,8 +137,6 @@ Open, and listed:
 - The slew ECO's split stage (flow/eco_split.tcl) places and routes through
   the same procedures as the hold and functional ECOs; no run since r11 has
   had a load over the slew limit, so that branch has not run with them.
-- CI: the last landing's CI passed in 1,159 s (19 min 19 s); from a fresh
-  clone on an idle machine it took 21 min 12 s at 6f713bc (table below).
 
 ## Release 1.2
 
@@ -237,6 +235,11 @@ CI places at 15 threads, where `make signoff` places at 8. The placed
 database (`build/flow/gpl.odb`) of the fresh-clone runs at 895574f,
 17a5dcd and 8e0fa89 was identical, byte for byte, to that of the 8-thread
 run at 4b7facb, so the thread count does not change it.
+
+From a fresh clone of ea0cfec on an idle machine of this session, with
+`env -i`, only PATH and an empty HOME, `.ci/run` passed 11 of 11 steps in
+8 min 32 s (512 s). The earlier runs in the table ran on another machine of
+the same kind.
 
 The table gives the time from the start of CI at which each point was
 reached. The run at 4b7facb had the machine to itself. The run at 8e0fa89
