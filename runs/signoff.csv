@@ -24,16 +24,16 @@ pcs_tx_eco,bench_line_gbps,200
 pcs_tx_eco,bench_line_latency_cycles,8
 pcs_tx_eco,bench_window_end_ns,4234
 pcs_tx_eco,bench_window_start_ns,1733
-pcs_tx_eco,cell_area_um2,8916.76
+pcs_tx_eco,cell_area_um2,8914.3
 pcs_tx_eco,core_area_um2,17204.1
 pcs_tx_eco,die_area_um2,18309.9
 pcs_tx_eco,excepted_endpoints,7748
 pcs_tx_eco,exceptions,33
-pcs_tx_eco,hold_slack_ns,0.005098
+pcs_tx_eco,hold_slack_ns,0.004674
 pcs_tx_eco,max_delays_ns,1
 pcs_tx_eco,period_ns,1
-pcs_tx_eco,power_mw,70.1488
-pcs_tx_eco,setup_slack_ns,0.094675
+pcs_tx_eco,power_mw,70.1513
+pcs_tx_eco,setup_slack_ns,0.095521
 pcs_tx_eco,synth_cells,53773
 pcs_tx_eco,timed_endpoints,56387
-pcs_tx_eco,wire_length_um,330572
+pcs_tx_eco,wire_length_um,330038
