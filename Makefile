@@ -86,4 +86,6 @@ eco-signoff:
 	$(eco_checks) check-interface-netlist INTERFACE_NETLIST=$(FLOW_WORK)/views_eco/pcs_tx.v || status=1; \
 	$(MAKE) --no-print-directory check-switch-paths SWITCH_DB=$(function_db) SWITCH_SPEF=$(function_results)/6_final.spef \
 	  CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
+	$(MAKE) --no-print-directory check-switch-paths-negative SWITCH_DB=$(function_db) SWITCH_SPEF=$(function_results)/6_final.spef \
+	  CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
 	exit $$status

@@ -230,7 +230,7 @@ and failed every one of its checks there, 13 of 13.
        cases: six timings with clk_pma stopped, and each timing with clk_core
        running in FUNC_SYS and in FUNC_LINE
      - pass on the patched RTL, its synthesized netlist and the ECO's final
-       netlist (release 1.2 run record). On release 1.1's final netlist four
+       netlist (run record r19). On release 1.1's final netlist four
        cases apply the cleared bank or a bank written after the reset, as
        the defect predicts. In release 1.1 commit_withdrawn_late_wrap1 was a
        listed miss; it now passes.
@@ -317,7 +317,7 @@ below are those that could be shown.
        database and GDS, and a [frozen] table with the base layout's final
        database as its start.
      - signoff run of pcs_tx_eco (frozen, equiv, goals)
-     - see the release 1.2 run record
+     - passed in run r19 (frozen 6 of 6, equiv, goals 5 of 5)
    * - E3
      - Every case with clk_pma stopped returned the clock after the clear had
        acted, so an apply with the bank written before the reset was never

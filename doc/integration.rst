@@ -18,7 +18,7 @@ ones.
 
 Release 1.2 is a functional ECO on the base layout's database, which is
 release 1.1's RTL laid out again with the clock switch's enable paths timed
-(run r16), and ``make eco-views`` builds its views from the ECO database into
+(run r19), and ``make eco-views`` builds its views from the ECO database into
 build/flow/views_eco, with its timing models kept in views/eco/. Ports,
 pins and outline are frozen, so release 1.2's LEF abstract is byte for byte
 release 1.1's, and the top's floorplan and routing need no change. The GDS,
@@ -102,7 +102,7 @@ clk_core is made inside the block by a glitch-free multiplexer and never
 leaves it. Each port clock enters through a test multiplexer, and the trees
 are built inside the block, so the top delivers each clock to its pin only.
 The figures below are the routed block's at the slow corner (release 1.2,
-run r17, the flow's extracted parasitics). Each register and register-file
+run r19, the flow's extracted parasitics). Each register and register-file
 clock pin's arrival is the active edge midway between early and late.
 Insertion is the latest of those arrivals in the clock's domain, and skew
 their spread.
@@ -118,45 +118,43 @@ their spread.
      - root
    * - FUNC_SYS
      - clk_core
-     - 335.4
-     - 33.6
+     - 333.5
+     - 32.7
      - clk_sys port, through the glitch-free multiplexer
    * - FUNC_LINE
      - clk_core
-     - 335.6
-     - 33.6
+     - 334.7
+     - 32.7
      - clk_pma port, through the glitch-free multiplexer
    * - both
      - clk_sys
-     - 293.6
-     - 23.0
+     - 293.3
+     - 22.4
      - clk_sys port
    * - both
      - clk_pma
-     - 283.4
-     - 54.6
+     - 279.4
+     - 34.1
      - clk_pma port
    * - both
      - hclk
-     - 318.9
-     - 37.5
+     - 313.9
+     - 36.7
      - hclk port
    * - SHIFT
      - scan_clk
-     - 341.7
-     - 95.8
+     - 342.5
+     - 75.6
      - scan_clk port, every register
 
 The skew between clk_core and its synchronous partner over the registers
-that a timed path joins is 42.6 ps in FUNC_SYS and 85.1 ps in FUNC_LINE. At
-the fast corner the functional insertion delays are between 171.6 and
-203.4 ps, and scan_clk's in SHIFT is 215.8 ps. Two figures miss the
-specification's 80 ps of skew, scan_clk's in SHIFT and the FUNC_LINE
-crossing: the two flops of pma_selected's synchronizer are clocked from the
-top of the clk_pma register tree, 28 to 41 ps ahead of every other
-register, so that pma_selected meets its half period. Neither concerns the
-top: both lie inside the block, and the port registers stay within their
-budgets' reference.
+that a timed path joins is 40.5 ps in FUNC_SYS and 66.8 ps in FUNC_LINE. At
+the fast corner the functional insertion delays are between 169.2 and
+202.2 ps, and scan_clk's in SHIFT is 216.3 ps. Every figure meets the
+specification's targets. The two flops of pma_selected's synchronizer are
+clocked from the top of the clk_pma register tree through one buffer,
+so that pma_selected meets its half period; they
+lie inside the block and are no port register.
 
 The block's port registers are timed against the mean clock arrival at those
 registers, so the top balances its own registers at the mac\_, fec\_ and

@@ -228,6 +228,20 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 8,914 standard cells and macros, 61.6%
+   * - r19
+     - one make signoff from a clean checkout at 05babd6: the base (equal,
+       byte for byte, to r18's; SIGNOFF PASS, 29 passed) and the
+       functional ECO on it, release 1.2 (5 gates, 0 moved, 99 nets
+       routed in one round); every own check passes on both databases;
+       the ECO's sign-off fails routing (29 markers) and DRC (2), each
+       between a rerouted and a held net
+     - +95.5
+     - +107.7
+     - 0
+     - +4.7 (fast)
+     - incremental
+     - 29 routing markers, 2 judged DRC markers
+     - 8,914 standard cells and macros, 61.6%
 
 RTL freeze
 ----------
@@ -237,7 +251,7 @@ from. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. Commit 280f449
 changed only the assertions, which synthesis ignores, after they failed
 under random initial values (f04). The RTL is frozen at 280f449, from which
-r11 to r14, r16 and r18 were built.
+r11 to r14, r16, r18 and r19 were built.
 
 Function checks
 ---------------
