@@ -1,4 +1,4 @@
-# Functional ECO on release 1.1's final database. The patched copy of the tree is synthesized with the
+# Functional ECO (release 1.2) on the base layout's final database. The patched copy of the tree is synthesized with the
 # frozen script, the changed registers' cones are copied into the routed database and routed incrementally,
 # and the slew and hold ECO stages and the final report follow as in the flow, as a variant of its own.
 eco_source = build/eco/source
@@ -19,7 +19,7 @@ $(eco_source)/.patched: eco/commit_withdraw.patch
 $(eco_synth): $(eco_source)/.patched
 	$(MAKE) --no-print-directory -C $(eco_source) flow-synth FLOW_WORK=$(CURDIR)/$(eco_source)/build/flow
 
-# registers whose inputs differ from release 1.1's netlist, and their cones
+# registers whose inputs differ from the base's netlist (release 1.1's RTL), and their cones
 eco-cone: $(function_work)/cone.json
 
 $(function_work)/cone.json: $(flow_results)/1_2_yosys.v $(eco_synth) eco/eco_cone.py
@@ -109,7 +109,7 @@ eco-views-update:
 	mkdir -p views/eco
 	cp $(FLOW_WORK)/views_eco/pcs_tx_*.lib views/eco/
 
-# A hold miss planted in release 1.1's database (tests/cases/hold_miss_planted.tcl), which the hold ECO's
+# A hold miss planted in the base's final database (tests/cases/hold_miss_planted.tcl), which the hold ECO's
 # delay buffers must mend: the case fails unless buffers were added, routed and left every hold slack over
 # the stage's margin.
 hold_case = $(CHECK_WORK)/hold_eco

@@ -212,6 +212,18 @@ inputs were caught: with pma_selected's pin held as the sign-off modes hold
 it, no path (setup and hold); with a 100 ps budget, -525.0 ps to the
 clk_core loads and -521.4 ps to the clk_pma loads.
 
+Hold ECO's delay buffers
+------------------------
+
+``make check-hold-eco FLOW_CORES=4 FLOW_ROUTE_CORES=4`` at commit 030f2bb
+on this run's base database planted the miss of
+tests/cases/hold_miss_planted.tcl on u_ahb_slave/standby_marker_period[12]'s
+scan input, at -21.2 ps in SHIFT. The hold stage added three delay
+buffers, held every other net with its patches, routed 71 nets (67 of them
+over the new cells) to 0 router violations in one round (187, 6, 6, 1, 1,
+0) and ended with every hold slack over its margin, in 9 min; hold ECO
+PASS. That layout was not given to signoff.
+
 Release run
 -----------
 

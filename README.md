@@ -164,9 +164,10 @@ nothing to do or were not run:
 - The hold ECO's delay buffers (`make check-hold-eco`, not part of make
   signoff): on r19 every hold slack was over its margin without them. The
   check plants a miss in the base's final database (tests/cases/
-  hold_miss_planted.tcl); it ran at commit fe400df on r16's database:
-  -19.9 ps planted, 3 buffers, 71 nets routed to 0 violations, not given
-  to signoff.
+  hold_miss_planted.tcl); at commit 030f2bb on r19's base database it
+  planted -21.2 ps in SHIFT, added 3 buffers and routed 71 nets to 0
+  router violations in one round (9 min at 4 threads); that layout was not
+  given to signoff.
 
 ## Documents
 
@@ -229,9 +230,10 @@ database (`build/flow/gpl.odb`) of the fresh-clone runs at 895574f,
 17a5dcd and 8e0fa89 was identical, byte for byte, to that of the 8-thread
 run at 4b7facb, so the thread count does not change it.
 
-From a fresh clone of 05babd6 with `env -i`, only PATH and an empty HOME,
-`.ci/run` passed 11 of 11 steps in 10 min 3 s (603 s), on a machine that
-was running the clock-tree stage of `make signoff` (8 threads) beside it.
+From a fresh clone of 030f2bb with `env -i`, only PATH and an empty HOME,
+`.ci/run` passed 11 of 11 steps in 9 min 57 s (597 s), beside a hold ECO
+check at 4 threads. At 05babd6 it passed in 603 s beside the clock-tree
+stage of `make signoff` (8 threads).
 The earlier runs in the table ran on another machine of the same kind.
 
 The table gives the time from the start of CI at which each point was
