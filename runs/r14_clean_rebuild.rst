@@ -217,7 +217,7 @@ This database is release 1.1.
 Layout
 ------
 
-.. image:: pictures/routed.png
+.. image:: pictures/r14_routed.png
    :width: 60%
 
 The routed database after the ECO stages, drawn by flow/picture.py in

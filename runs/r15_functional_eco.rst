@@ -266,7 +266,7 @@ and its layout was not given to signoff.
 Layout
 ------
 
-.. image:: pictures/eco.png
+.. image:: pictures/r15_eco.png
 
 The ECO cells are drawn in red, enlarged by 1.2 um, between the AHB slave
 (teal) and the status block (olive).

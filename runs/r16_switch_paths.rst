@@ -225,3 +225,11 @@ damaged copies.
 So the switch paths now meet their half period, and two of the
 specification's skew targets are missed by 2.7 and 14.9 ps. This database
 is the start of the functional ECO (r17).
+
+Layout
+------
+
+.. image:: pictures/r16_routed.png
+
+Drawn by flow/picture.py from r16's routed database, with the colours of
+the README's picture.

@@ -186,7 +186,7 @@ corner spacing to the held wiring is not known.
 Layout
 ------
 
-.. image:: pictures/eco.png
+.. image:: pictures/r17_eco.png
 
 The ECO cells are drawn in red, enlarged by 1.2 um, between the AHB slave
 (teal) and the status block (olive).
