@@ -31,8 +31,9 @@ $(function_work)/cone.json: $(flow_results)/1_2_yosys.v $(eco_synth) eco/eco_con
 
 eco-route: $(function_work)/patched.odb
 
-# The router takes one round a session: violations that a round leaves are routed again in a new session
-# (flow/eco_reroute.tcl), at most two more times.
+# The router takes one round a session: violations that a round leaves, and markers of the router's checker on
+# the rerouted nets once every net is regular again (corner spacing against held wiring, which the router does
+# not see), are routed again in a new session (flow/eco_reroute.tcl), at most five more times.
 eco_left = $(function_work)/left_nets.tcl
 
 $(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json eco/eco_function.tcl flow/eco_route.tcl flow/eco_reroute.tcl
@@ -42,7 +43,7 @@ $(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json ec
 	  ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) \
 	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit eco/eco_function.tcl \
 	  > $(function_work)/patched.log 2>&1 || (tail -30 $(function_work)/patched.log; false)
-	for session in 2 3; do \
+	for session in 2 3 4 5 6; do \
 	  test -e $(eco_left) || break; \
 	  FLOW_DB=$(function_work)/routing.odb FLOW_ECO_DB=$(function_work)/routing.odb \
 	    FLOW_ECO_SPEF=$(function_work)/patched.spef FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
@@ -50,8 +51,8 @@ $(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json ec
 	    openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_reroute.tcl \
 	    >> $(function_work)/patched.log 2>&1 || { tail -30 $(function_work)/patched.log; exit 1; }; \
 	done
-	test ! -e $(eco_left) || { cat $(eco_left); echo "functional ECO: routing violations left after three sessions"; exit 1; }
-	grep -E "FLW-09(8[2-6]|9[45])" $(function_work)/patched.log
+	test ! -e $(eco_left) || { cat $(eco_left); echo "functional ECO: routing violations left after six sessions"; exit 1; }
+	grep -E "FLW-09(8[2-6]|9[4-7])" $(function_work)/patched.log
 	mv $(function_work)/routing.odb $@
 	cat $(function_work)/eco_function.txt
 

@@ -187,6 +187,115 @@ proc eco_release_nets {wires} {
   }
 }
 
+# The router's checker report as a list of markers: {type layer x1 y1 x2 y2 nets}, coordinates in microns.
+proc eco_read_markers {report} {
+  set markers {}
+  set type ""
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> name]} {
+      set type [string trim $name]
+      set nets {}
+    } elseif {[regexp {srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $line \
+                 -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type $layer $x1 $y1 $x2 $y2 $nets]
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|cells|instances|Inst|iterm|bterm|obs)} $line]} {
+      utl::error FLW 999 "unparsed line in $report: $line"
+    }
+  }
+  close $file
+  return $markers
+}
+
+# The router sees the held nets as special wiring, and it does not hold its new wires to the corner spacing
+# against them (the layer rules' corner-to-corner spacing): the routed database then breaks the rule between a
+# rerouted net and a held one, though the router ended at no violation. So, with every net regular again, the
+# router's checker runs over the rerouted nets' wiring. A bare check also reports false markers at its tiles'
+# edges: a marker counts only if a second check in a box of 3 um around it reports it again. Returns the
+# markers that name a rerouted net, each with its nets.
+proc eco_check_rerouted {changed report} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area {}
+  set names [dict create]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set walker [odb::new_dbWirePathItr]
+  dict for {net value} $changed {
+    dict set names [$net getName] 1
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[llength $area] == 0} {
+          set area $box
+        } else {
+          set area [list [expr {min([lindex $area 0], [lindex $box 0])}] [expr {min([lindex $area 1], [lindex $box 1])}] \
+            [expr {max([lindex $area 2], [lindex $box 2])}] [expr {max([lindex $area 3], [lindex $box 3])}]]
+        }
+      }
+    }
+  }
+  if {[llength $area] == 0} {
+    utl::error FLW 998 "no wiring on the rerouted nets to check"
+  }
+  lassign $area x1 y1 x2 y2
+  set margin [expr {2 * $dbu}]
+  drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+    -output_file $report
+  set found {}
+  set dropped 0
+  set others 0
+  set local [file rootname $report]_local.rpt
+  foreach marker [eco_read_markers $report] {
+    lassign $marker type layer mx1 my1 mx2 my2 nets
+    set ours 0
+    foreach name $nets {
+      if {[dict exists $names $name]} {
+        set ours 1
+      }
+    }
+    if {!$ours} {
+      incr others
+      continue
+    }
+    set half [expr {round(1.5 * $dbu)}]
+    set cx [expr {round(($mx1 + $mx2) / 2.0 * $dbu)}]
+    set cy [expr {round(($my1 + $my2) / 2.0 * $dbu)}]
+    drt::check_drc -box [list [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]] \
+      -output_file $local
+    set again 0
+    foreach other [eco_read_markers $local] {
+      lassign $other type2 layer2 ox1 oy1 ox2 oy2 nets2
+      if {$type2 eq $type && $layer2 eq $layer && $ox1 <= $mx2 && $ox2 >= $mx1 && $oy1 <= $my2 && $oy2 >= $my1
+          && [lsort $nets2] eq [lsort $nets]} {
+        set again 1
+      }
+    }
+    if {$again} {
+      lappend found $marker
+    } else {
+      incr dropped
+    }
+  }
+  file delete $local
+  utl::info FLW 996 "checker on the rerouted nets: [llength $found] markers, $dropped not shown again in a box of their own, $others between held nets only"
+  foreach marker $found {
+    utl::info FLW 997 "marker: [lindex $marker 0] on [lindex $marker 1] at ([lindex $marker 2], [lindex $marker 3]), nets [lindex $marker 6]"
+  }
+  return $found
+}
+
 # touched: nets to route; cells: new or changed cells; boxes: further areas whose nets are routed again.
 # ECO_SESSION_ROUNDS caps the router's rounds in this session. Where ECO_LEFT_NETS names a file, the nets and
 # boxes of violations left after the last round are written to it for a session of its own (flow/eco_reroute.tcl),
@@ -274,6 +383,24 @@ proc eco_route_end {touched cells {boxes {}}} {
       break
     }
     set near {}
+  }
+
+  # markers of the router's checker on the rerouted nets, with every net regular again, are left like the
+  # router's own violations: both nets of each go to a new session, where neither is held
+  if {$violations == 0} {
+    set report [file rootname $report]_check.rpt
+    foreach marker [eco_check_rerouted $changed $report] {
+      lassign $marker type layer x1 y1 x2 y2 nets
+      incr violations
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      lappend left_boxes [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}]         [expr {round($y2 * $dbu)}]]
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $name ni $left_nets} {
+          lappend left_nets $name
+        }
+      }
+    }
   }
   if {$violations > 0 && [info exists ::env(ECO_LEFT_NETS)]} {
     set file [open $::env(ECO_LEFT_NETS) w]

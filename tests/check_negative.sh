@@ -91,5 +91,24 @@ else
   bad_input_missing "no database with cells swapped to SLVT from $database"
 fi
 
+# corner spacing, five corner gaps under 20 nm beside a parallel run (tests/cases/corner_spacing_cases.py); the
+# same wires spaced to the rule must pass
+cases=$work/corner_spacing
+python3 tests/cases/corner_spacing_cases.py "$cases" > "$work/corner_cases.log" 2>&1
+if [ -s "$cases/corner_bad.gds" ] && [ -s "$cases/corner_good.gds" ]; then
+  expect_failure corner_gaps 'corner spacing FAIL: 5 violations' \
+    python3 tests/corner_spacing/corner_spacing.py "$cases/corner_bad.gds"
+  echo "== corner_spaced"
+  if python3 tests/corner_spacing/corner_spacing.py "$cases/corner_good.gds" > "$work/corner_spaced.log" 2>&1 &&
+      grep -q 'corner spacing PASS: 0 violations' "$work/corner_spaced.log"; then
+    echo "passed: corner_spaced (the good layout)"
+  else
+    echo "MISSED: the corner spacing check did not pass the good layout, see $work/corner_spaced.log"
+    missed=$((missed + 1))
+  fi
+else
+  bad_input_missing "tests/cases/corner_spacing_cases.py wrote no layouts, see $work/corner_cases.log"
+fi
+
 echo "bad inputs caught: $caught, missed: $missed"
 [ "$missed" -eq 0 ]

@@ -6,7 +6,7 @@ slvt_candidates = $(CURDIR)/build/flow/results/asap7/pcs_tx/eco/6_final.odb \
 	$(CURDIR)/build/flow/gpl.odb
 SLVT_DB ?= $(firstword $(shell ls -t $(slvt_candidates) 2> /dev/null))
 
-.PHONY: check-scan check-xcheck check-slvt check-negative check-negative-clocks
+.PHONY: check-scan check-xcheck check-slvt check-negative check-negative-clocks check-corner-spacing
 
 check-scan:
 	python3 tests/scan_shift/scan_shift.py $(SCAN_DB) --work $(CHECK_WORK)/scan
@@ -17,6 +17,15 @@ check-xcheck:
 check-slvt:
 	@test -n "$(SLVT_DB)" || { echo "slvt share FAIL: none of $(slvt_candidates) exists"; false; }
 	SLVT_DB=$(SLVT_DB) openroad -no_splash -no_init -exit tests/slvt_share/slvt_share.tcl
+
+# Corner-to-corner spacing of M2 and M3 (the rules M2.S.6 and M3.S.6) measured at every pair of facing convex
+# corners over the whole GDS, where signoff's drc runs the flow's deck on some windows of the die only.
+CORNER_GDS ?= $(CURDIR)/build/flow/results/asap7/pcs_tx/eco/6_final.gds
+
+check-corner-spacing:
+	mkdir -p $(CHECK_WORK)/corner_spacing
+	python3 tests/corner_spacing/corner_spacing.py $(CORNER_GDS) \
+	  --report $(CHECK_WORK)/corner_spacing/$(subst /,_,$(patsubst $(CURDIR)/%,%,$(CORNER_GDS))).txt
 
 # every check above on a bad input, each of which must fail
 check-negative:
