@@ -91,12 +91,12 @@ else
   bad_input_missing "no database with cells swapped to SLVT from $database"
 fi
 
-# corner spacing, five corner gaps under 20 nm beside a parallel run (tests/cases/corner_spacing_cases.py); the
-# same wires spaced to the rule must pass
+# corner and line-end spacing: five corner gaps under 20 nm and two line-end gaps
+# (tests/cases/corner_spacing_cases.py); the same wires spaced to the rules must pass
 cases=$work/corner_spacing
 python3 tests/cases/corner_spacing_cases.py "$cases" > "$work/corner_cases.log" 2>&1
 if [ -s "$cases/corner_bad.gds" ] && [ -s "$cases/corner_good.gds" ]; then
-  expect_failure corner_gaps 'corner spacing FAIL: 5 violations' \
+  expect_failure corner_gaps 'corner spacing FAIL: 7 violations' \
     python3 tests/corner_spacing/corner_spacing.py "$cases/corner_bad.gds"
   echo "== corner_spaced"
   if python3 tests/corner_spacing/corner_spacing.py "$cases/corner_good.gds" > "$work/corner_spaced.log" 2>&1 &&

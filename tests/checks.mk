@@ -18,8 +18,9 @@ check-slvt:
 	@test -n "$(SLVT_DB)" || { echo "slvt share FAIL: none of $(slvt_candidates) exists"; false; }
 	SLVT_DB=$(SLVT_DB) openroad -no_splash -no_init -exit tests/slvt_share/slvt_share.tcl
 
-# Corner-to-corner spacing of M2 and M3 (the rules M2.S.6 and M3.S.6) measured at every pair of facing convex
-# corners over the whole GDS, where signoff's drc runs the flow's deck on some windows of the die only.
+# Corner-to-corner spacing (the rules M2.S.6 and M3.S.6) and the gaps at line ends (M2.S.2 and M2.S.4-5, M3
+# alike) of M2 and M3, measured over the whole GDS. signoff's drc runs the flow's deck on some windows of the die
+# only, and that deck passes line-end gaps (tests/cases/corner_spacing_cases.py has two that it does not flag).
 CORNER_GDS ?= $(CURDIR)/build/flow/results/asap7/pcs_tx/eco/6_final.gds
 
 check-corner-spacing:

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Corner-to-corner spacing of the routing metals, measured on the whole GDS.
+"""Corner-to-corner and line-end spacing of the routing metals, measured on the whole GDS.
 
-The rule (ASAP7 design rule manual, M1.S.6, M2.S.6 and M3.S.6): two shapes of one metal whose convex corners face
-each other diagonally stand at least 20 nm apart, corner to corner. This check takes each layer flat and merged, finds every convex corner of every polygon, and measures every pair
-of corners of two different polygons that face each other: each corner lies in the other's outward quadrant
-(boundary included, so two line ends that meet exactly in projection count). A pair closer than the limit is a
-violation, printed with both corners and the gap.
+The rules (ASAP7 design rule manual, M2.S.6 and M3.S.6): two shapes of one metal whose convex corners face each
+other diagonally stand at least 20 nm apart, corner to corner. This check takes each layer flat and merged, finds
+every convex corner of every polygon, and measures every pair of corners of two different polygons that face each
+other: each corner lies in the other's outward quadrant (boundary included, so two line ends that meet exactly in
+projection count). A pair closer than the limit is a violation, printed with both corners and the gap. It then
+measures the gaps at line ends (see line_ends).
 
 It fails on a violation, on a layer without shapes, on an unreadable file, and when the top cell is ambiguous.
 
@@ -77,6 +78,36 @@ def measure(region, limit):
     return pairs
 
 
+# Gaps at line ends (the rules M2.S.2 and M2.S.4-5, M3 alike): a facing pair of edges of two polygons that overlap
+# in projection, one of them no longer than 24 nm (a line end), needs 25 nm to an edge over 36 nm and 31 nm to
+# another line end. Facing pairs of edges of 24 to 36 nm (via pads' sides, rules M2.S.2 and M2.S.3 read
+# literally) are counted and printed, and not judged: the technology LEF that the router works to gives no such
+# rule, and the stock flow's own example breaks it.
+def line_ends(region, dbu_nm):
+    """(judged violations, counts of the pairs not judged) of a merged region."""
+    reach = int(round(31 / dbu_nm))
+    pairs = region.space_check(reach, True, kdb.Region.Projection, None, 1, None)
+    judged = []
+    unjudged = {}
+    for pair in pairs.each():
+        short, long = sorted([pair.first.length() * dbu_nm, pair.second.length() * dbu_nm])
+        gap = pair.distance() * dbu_nm
+        if short > 36:
+            continue  # M2.S.1, 18 nm, held by the router and the deck
+        if short <= 24 and long > 36:
+            rule, need = "end-to-side", 25.0
+        elif long <= 24:
+            rule, need = "end-to-end", 31.0
+        else:
+            rule, need = ("medium-to-side" if long > 36 else "medium"), 25.0 if long > 36 else 27.0
+            if gap < need:
+                unjudged[rule] = unjudged.get(rule, 0) + 1
+            continue
+        if gap < need:
+            judged.append((rule, pair.first.p1, pair.second.p1, gap, short, long))
+    return judged, unjudged
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("gds")
@@ -127,12 +158,19 @@ def main():
         pairs.sort(key=lambda pair: (pair[2], pair[0]))
         print(f"{name}: {region.count()} polygons, {len(pairs)} corner pairs under {args.limit_nm:g} nm")
         for first, second, gap in pairs:
-            line = (f"{name} ({first[0] * layout.dbu:.4f}, {first[1] * layout.dbu:.4f}) "
+            line = (f"{name} corner ({first[0] * layout.dbu:.4f}, {first[1] * layout.dbu:.4f}) "
                     f"({second[0] * layout.dbu:.4f}, {second[1] * layout.dbu:.4f}) {gap * dbu_nm:.2f} nm")
             lines.append(line)
+        ends, unjudged = line_ends(region, dbu_nm)
+        print(f"{name}: {len(ends)} line-end gaps under their spacing; not judged: "
+              + (", ".join(f"{count} {rule} pairs" for rule, count in sorted(unjudged.items())) or "none"))
+        for rule, first, second, gap, short, long in sorted(ends, key=lambda end: end[3]):
+            lines.append(f"{name} {rule} ({first.x * layout.dbu:.4f}, {first.y * layout.dbu:.4f}) "
+                         f"({second.x * layout.dbu:.4f}, {second.y * layout.dbu:.4f}) {gap:.2f} nm, edges {short:.0f} "
+                         f"and {long:.0f} nm")
         for line in [line for line in lines if line.startswith(name + " ")][: args.show]:
             print("  " + line)
-        if pairs:
+        if pairs or ends:
             status = 1
     if args.report:
         with open(args.report, "w") as report:

@@ -206,7 +206,7 @@ timing across a hierarchy does not apply.
 | `make eco-views` | release 1.2's hand-off views under `build/flow/views_eco` |
 | `make check-hold-eco` | a hold miss planted in the base's final database (tests/cases/hold_miss_planted.tcl), which the hold ECO's routed delay buffers must mend |
 | `make check-switch-paths` | the clock switch's enable paths against half a period of their clock, with the pins that the functional modes hold freed, in FUNC_SYS and FUNC_LINE at both corners (`SWITCH_DB=`, `SWITCH_SPEF=`); `make check-switch-paths-negative` runs it on two bad inputs that it must fail |
-| `make check-corner-spacing` | the corner-to-corner spacing of M2 and M3 (rules M2.S.6 and M3.S.6) measured at every pair of facing convex corners over the whole GDS (`CORNER_GDS=`, default the base's final GDS); `make check-negative` runs it on a layout with five gaps under 20 nm, which it must fail, and on the same wires spaced to the rule, which it must pass |
+| `make check-corner-spacing` | the corner-to-corner spacing (rules M2.S.6, M3.S.6) and the gaps at line ends (M2.S.2, M2.S.4-5, M3 alike) of M2 and M3, measured over the whole GDS (`CORNER_GDS=`, default the base's final GDS); `make check-negative` runs it on a layout with five corner and two line-end gaps, which it must fail, and on the same wires spaced to the rules, which it must pass |
 | `make signoff` | rebuilds from a clean checkout to GDS (with the slew and hold ECO stages), builds the views, and runs the whole sign-off and the own checks; then `make eco-signoff`, the same for the functional ECO on that database |
 
 `build/` is for generated files only. A clean checkout rebuilds everything
