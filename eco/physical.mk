@@ -31,28 +31,37 @@ $(function_work)/cone.json: $(flow_results)/1_2_yosys.v $(eco_synth) eco/eco_con
 
 eco-route: $(function_work)/patched.odb
 
-# The router takes one round a session: violations that a round leaves, and markers of the router's checker on
-# the rerouted nets once every net is regular again (corner spacing against held wiring, which the router does
-# not see), are routed again in a new session (flow/eco_reroute.tcl), at most five more times.
+# The router takes one round a session: violations that a round leaves are routed again in a new session
+# (flow/eco_reroute.tcl). After each session that leaves none, the router's checker runs in a session of its own
+# (flow/eco_check.tcl), where every net is regular: it sees the corner-spacing faults of new wires against held
+# wiring, which the router does not, and their nets go to a new session too. At most five more sessions.
 eco_left = $(function_work)/left_nets.tcl
+eco_routed = $(function_work)/routed_nets.txt
+eco_check = FLOW_DB=$(function_work)/routing.odb FLOW_REPORTS=$(function_work) ECO_ROUTED_NETS=$(eco_routed) \
+	  ECO_LEFT_NETS=$(eco_left) openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_check.tcl \
+	  >> $(function_work)/patched.log 2>&1 || { tail -30 $(function_work)/patched.log; exit 1; }
 
-$(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json eco/eco_function.tcl flow/eco_route.tcl flow/eco_reroute.tcl
-	rm -f $(eco_left) $(function_work)/routing.odb
+$(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json eco/eco_function.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_check.tcl
+	rm -f $(eco_left) $(eco_routed) $(function_work)/routing.odb
 	FLOW_DB=$(FLOW_WORK)/eco.odb ECO_CONE=$(function_work)/cone.json FLOW_ECO_DB=$(function_work)/routing.odb \
 	  FLOW_ECO_SPEF=$(function_work)/patched.spef FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
-	  ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) \
+	  ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) ECO_ROUTED_NETS=$(eco_routed) \
 	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit eco/eco_function.tcl \
 	  > $(function_work)/patched.log 2>&1 || (tail -30 $(function_work)/patched.log; false)
+	checked=0; \
 	for session in 2 3 4 5 6; do \
+	  test -e $(eco_left) || { checked=1; ECO_ROUTE_TAG=after$$(($$session - 1)) $(eco_check); }; \
 	  test -e $(eco_left) || break; \
+	  checked=0; \
 	  FLOW_DB=$(function_work)/routing.odb FLOW_ECO_DB=$(function_work)/routing.odb \
 	    FLOW_ECO_SPEF=$(function_work)/patched.spef FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
-	    ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) ECO_ROUTE_TAG=session$$session \
+	    ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) ECO_ROUTED_NETS=$(eco_routed) ECO_ROUTE_TAG=session$$session \
 	    openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_reroute.tcl \
 	    >> $(function_work)/patched.log 2>&1 || { tail -30 $(function_work)/patched.log; exit 1; }; \
-	done
-	test ! -e $(eco_left) || { cat $(eco_left); echo "functional ECO: routing violations left after six sessions"; exit 1; }
-	grep -E "FLW-09(8[2-6]|9[4-7])" $(function_work)/patched.log
+	done; \
+	test -e $(eco_left) || test $$checked = 1 || { ECO_ROUTE_TAG=final $(eco_check); }
+	test ! -e $(eco_left) || { cat $(eco_left); echo "functional ECO: routing violations or checker markers left after six sessions"; exit 1; }
+	grep -E "FLW-09(8[2-69]|9[4-7])" $(function_work)/patched.log
 	mv $(function_work)/routing.odb $@
 	cat $(function_work)/eco_function.txt
 

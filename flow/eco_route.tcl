@@ -212,12 +212,11 @@ proc eco_read_markers {report} {
   return $markers
 }
 
-# The router sees the held nets as special wiring, and it does not hold its new wires to the corner spacing
-# against them (the layer rules' corner-to-corner spacing): the routed database then breaks the rule between a
-# rerouted net and a held one, though the router ended at no violation. So, with every net regular again, the
-# router's checker runs over the rerouted nets' wiring. A bare check also reports false markers at its tiles'
-# edges: a marker counts only if a second check in a box of 3 um around it reports it again. Returns the
-# markers that name a rerouted net, each with its nets.
+# The router sees the held nets as special wiring, and it does not hold its new wires to the corner spacing against
+# them (the layer rules' corner-to-corner spacing); its checker, run in the routing session, keeps that view and
+# does not show the faults either. In a session of its own, with every net regular, it does (flow/eco_check.tcl).
+# A bare check also reports false markers at its tiles' edges: a marker counts only if a second check in a box of
+# 3 um around it reports it again. Returns the markers that name a rerouted net, each with its nets.
 proc eco_check_rerouted {changed report} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -385,23 +384,15 @@ proc eco_route_end {touched cells {boxes {}}} {
     set near {}
   }
 
-  # markers of the router's checker on the rerouted nets, with every net regular again, are left like the
-  # router's own violations: both nets of each go to a new session, where neither is held
-  if {$violations == 0} {
-    set report [file rootname $report]_check.rpt
-    foreach marker [eco_check_rerouted $changed $report] {
-      lassign $marker type layer x1 y1 x2 y2 nets
-      incr violations
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      lappend left_boxes [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}]         [expr {round($y2 * $dbu)}]]
-      foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && $name ni $left_nets} {
-          lappend left_nets $name
-        }
-      }
+  # the nets that this session routed, for the router's checker in a session of its own (flow/eco_check.tcl)
+  if {[info exists ::env(ECO_ROUTED_NETS)]} {
+    set file [open $::env(ECO_ROUTED_NETS) a]
+    dict for {net value} $changed {
+      puts $file [$net getName]
     }
+    close $file
   }
+
   if {$violations > 0 && [info exists ::env(ECO_LEFT_NETS)]} {
     set file [open $::env(ECO_LEFT_NETS) w]
     puts $file [list nets $left_nets boxes $left_boxes]
