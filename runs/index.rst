@@ -242,6 +242,20 @@ database. Area is the standard-cell and macro area that the flow reports.
      - incremental
      - 29 routing markers, 2 judged DRC markers
      - 8,914 standard cells and macros, 61.6%
+   * - r20
+     - the base rebuilt at c73a896 on a new machine (to GDS; own spacing
+       check 0 over the whole die, signoff not run); the ECO routed as in
+       r19 measures 29 corner-spacing faults (M2 8, M3 21) over the whole
+       GDS, which the router's checker shows only in a session of its own;
+       the ECO routed again with that checker after each session
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - incremental
+     - 29 corner-spacing faults (own check), 7 judged DRC markers with
+       --seed 2
+     - not reported
 
 RTL freeze
 ----------
@@ -251,7 +265,7 @@ from. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. Commit 280f449
 changed only the assertions, which synthesis ignores, after they failed
 under random initial values (f04). The RTL is frozen at 280f449, from which
-r11 to r14, r16, r18 and r19 were built.
+r11 to r14, r16 and r18 to r20 were built.
 
 Function checks
 ---------------

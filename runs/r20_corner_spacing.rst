@@ -1,0 +1,85 @@
+=====================================================================
+r20: the ECO's corner-spacing faults measured, and routed again
+=====================================================================
+
+Release 1.2's layout rebuilt on a new machine of the same kind (2.0 GHz
+cores, about 2.5 times slower than r19's at detailed routing), its ECO
+layout measured with an own spacing check over the whole GDS, and the ECO
+routed again with the router's checker run in a session of its own.
+
+The base
+--------
+
+``make flow-route`` in the project's own checkout at commit c73a896, build/
+a link to an empty folder, at the Makefile's thread counts (flow 8,
+routing 10), 21:24 to 01:38 (4 h 14 min; detailed routing 2 h 13 min, with
+24,792, 4,713, 3,764, 291, 54 and 0 violations, the sequence of r19). The
+slew and hold stages had nothing to do (no pin over its slew limit, every
+hold slack over its margin, 0 cells swapped), so flow/eco_route.tcl, which
+changed during the run, was not called. signoff was not run on this base.
+
+``make check-corner-spacing`` on its final GDS
+(results/asap7/pcs_tx/eco/6_final.gds)::
+
+   M2: 329189 polygons, 0 corner pairs under 20 nm
+   M2: 0 line-end gaps under their spacing; not judged: none
+   M3: 229819 polygons, 0 corner pairs under 20 nm
+   M3: 0 line-end gaps under their spacing; not judged: 5690 medium-to-side pairs
+   corner spacing PASS: 0 violations
+
+The first ECO route
+-------------------
+
+``make eco-flow`` at commit cd30a50, whose ECO route ran the router's
+checker in the routing session itself, after every net was made regular
+again: 5 cells added, 99 nets routed in one round with 0 router
+violations, and the checker reported 0 markers. The ECO's final GDS
+(results/asap7/pcs_tx/function/6_final.gds) then measured::
+
+   M2: 329218 polygons, 8 corner pairs under 20 nm
+   M2: 0 line-end gaps under their spacing; not judged: none
+   M3: 229966 polygons, 21 corner pairs under 20 nm
+   M3: 0 line-end gaps under their spacing; not judged: 5679 medium-to-side pairs
+   corner spacing FAIL: 29 violations
+
+29 corner pairs, M2 8 and M3 21, the counts of r19's routing markers. The
+closest are 18.0 nm apart, line ends exactly aligned on adjacent tracks;
+the M2 pairs include (55.504, 104.886), (62.960, 95.976) and (69.290,
+68.130) um. ``signoff run signoff/pcs_tx_eco.toml --only drc --seed 2``
+on that GDS (39 of the die's 195 windows) failed drc with 4 M2.S.6
+markers, among them (55.51, 104.89) and (69.29, 68.14), and 3 M3.S.6.
+
+The router's checker in a fresh session (``drt::check_drc`` over x = 30
+to 90 um, y = 50 to 125 um) on the ECO's routed database
+(function/patched.odb) gave 42 corner-spacing markers where the same box
+on the base gave 15; the 27 new ones each name a routed net and a held one
+and include the three M2 places above. flow/eco_check.tcl, run in a
+session of its own on that database with those 46 nets as the routed
+ones, reported the same 27 markers, each shown again in a box of 3 um
+around it, and wrote the 46 nets for a further session. So the checker
+sees the faults only outside the routing session, where the router's
+view of the held nets as special wiring is gone; the ECO route now runs
+it that way (commit 8c9ba3c).
+
+The second ECO route
+--------------------
+
+``make eco-signoff`` at commit 8c9ba3c (started by the run's driver, on
+the same base) routes the ECO again with the checker after each session.
+So far (build/flow/function/patched.log):
+
+- session 1: 99 nets routed, 0 router violations, as in the first route;
+  the checker's session: 29 markers on routed nets (the 29 faults that the
+  own check measured on the first route's GDS), 50 nets for a new session;
+- session 2: 63 nets to route (64 routed), 4 router violations left, 2
+  nets for a new session;
+- session 3: 35 nets to route (36 routed), 1 router violation left, 2
+  nets for a new session; session 4 was running when this record was
+  written, and the ECO's repair stages, GDS, views and sign-off follow.
+
+Not run in r20
+--------------
+
+signoff on the base; the own checks on the base (clock check, switch
+paths, scan, views and the rest); ``make check-hold-eco``, whose hold
+buffers are routed by flow/eco_route.tcl without the checker's sessions.

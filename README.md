@@ -43,6 +43,17 @@ runs/r19_release_rebuild.rst) and exited 0:
   SIGNOFF FAIL, 29 passed (lock, rebuilt and record among them), routing
   and DRC failed.
 
+Run r20 (runs/r20_corner_spacing.rst) rebuilt the base on a new machine
+and measured the ECO's layout, routed as in r19, with the project's own
+spacing check over the whole GDS (`make check-corner-spacing`): 29
+corner-to-corner faults (M2 8, M3 21), each between a net that the ECO
+routed and a net whose wiring it held, and none in the base. signoff's drc
+shows them only where its windows fall (2 with the default draw in r19, 7
+with `--seed 2` in r20). The ECO's route now runs the router's checker in
+a session of its own after each routing session and routes both nets of
+each marker again (flow/eco_check.tcl); that route had not been run to
+its end when this was written.
+
 The defect is fixed in release 1.2: after an ahb_hresetn that withdraws a
 pending commit, the commit is applied with the bank written before the
 reset or not at all, and all 30 interface cases pass on the patched RTL,
@@ -97,13 +108,26 @@ were, and release 1.2's LEF is byte for byte release 1.1's.
 
 Open, and listed:
 
-- Release 1.2's routing (29 markers) and DRC (2 markers), in
-  `signoff/pending`. Each marker lies between a net that the ECO's
-  incremental route rerouted and a net whose wiring it held as special
-  wiring (eco/marker_nets.py), and the router, which ended at 0
-  violations, did not hold its new wires to the corner spacing against it.
-  The same cause gave the markers of the three attempts before (r15, r17);
+- Release 1.2's routing (29 markers) and DRC, in `signoff/pending`: 29
+  corner-to-corner faults, each between a net that the ECO's incremental
+  route rerouted and a net whose wiring it held as special wiring
+  (eco/marker_nets.py); the router, which ended at 0 violations, did not
+  hold its new wires to the corner spacing against it, and its checker in
+  the routing session did not show them either (r20). The same cause gave
+  the markers of the attempts before (r15, r17, r19). The ECO route with
+  the checker in a session of its own is not yet shown to clear them;
   release 1.2 goes out not signed off.
+- signoff's drc judges only the windows that it draws (39 of 195 on this
+  die), and the flow's deck that it runs passes gaps at line ends (its
+  M2.S.2 and M2.S.4-5 rules, and M3's, drop every marker that touches a
+  longer edge). A row starting 'tool:' in `signoff/pending` says so; `make
+  check-corner-spacing` measures corner-to-corner and line-end spacing of
+  M2 and M3 over the whole GDS and stands in for those rules, and `make
+  signoff` runs it on the base's and the ECO's final GDS. Pairs of 24 to
+  36 nm edges (via pads' sides) closer than 25 or 27 nm are counted and
+  not judged: the technology LEF that the router works to has no such
+  rule, and the base, which the router routed to that LEF without a
+  violation, has 5,690 such pairs on M3 and none on M2 (r20).
 - The remaining hazard of a withdrawn commit (design review E1: clk_pma
   returning within the clear's window) is stated in both specifications
   and not shown by any simulation.
@@ -158,16 +182,20 @@ nothing to do or were not run:
   stopped unfinished, and since commit 6f713bc, which routes it through the
   shared ECO procedures, no layout has needed it.
 - The router's further sessions (flow/eco_reroute.tcl) run in the ECO's
-  route only when a round leaves violations; r19's first round ended at 0.
-  The session was run by hand once, at commit e55ba59 on r17's patched
-  database: 183 nets to 0 violations, not given to signoff.
+  route when a round leaves violations or the checker's session
+  (flow/eco_check.tcl) finds markers on the routed nets. Before r20 they
+  were run by hand once, at commit e55ba59 on r17's patched database: 183
+  nets to 0 violations, not given to signoff.
 - The hold ECO's delay buffers (`make check-hold-eco`, not part of make
   signoff): on r19 every hold slack was over its margin without them. The
   check plants a miss in the base's final database (tests/cases/
   hold_miss_planted.tcl); at commit 030f2bb on r19's base database it
   planted -21.2 ps in SHIFT, added 3 buffers and routed 71 nets to 0
   router violations in one round (9 min at 4 threads); that layout was not
-  given to signoff.
+  given to signoff. Its buffers are routed in the stage's own session,
+  with no checker session after it, so corner-spacing faults against held
+  wiring would go unseen there until signoff's routing check; it was not
+  run since the checker was added.
 
 ## Documents
 
@@ -185,7 +213,10 @@ The project needs the machine's `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts at
 `$FLOW_HOME` and its asap7 platform, Yosys with `read_slang`, Verilator 5,
 Icarus Verilog, KLayout and Python 3. The flat block has one level, so flat
-timing across a hierarchy does not apply.
+timing across a hierarchy does not apply. Where signoff's drc cannot judge
+the whole layout (its windows, and the deck's line-end rules), `make
+check-corner-spacing` stands in for the corner and line-end rules of M2
+and M3, as listed under Open above.
 
 ## Use
 
