@@ -59,13 +59,14 @@ ones, reported the same 27 markers, each shown again in a box of 3 um
 around it, and wrote the 46 nets for a further session. So the checker
 sees the faults only outside the routing session, where the router's
 view of the held nets as special wiring is gone; the ECO route now runs
-it that way (commit 8c9ba3c).
+it that way (commit 69b0ea8).
 
 The second ECO route
 --------------------
 
-``make eco-signoff`` at commit 8c9ba3c (started by the run's driver, on
-the same base) routes the ECO again with the checker after each session.
+``make eco-signoff`` with the ECO route of commit 69b0ea8 (started by
+the run's driver from the working tree just before that commit, whose
+flow files it holds unchanged; on the same base) routes the ECO again with the checker after each session.
 So far (build/flow/function/patched.log):
 
 - session 1: 99 nets routed, 0 router violations, as in the first route;
