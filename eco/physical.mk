@@ -8,7 +8,7 @@ function_results = $(FLOW_WORK)/results/asap7/pcs_tx/function
 eco_liberty = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 
-.PHONY: eco-synth eco-cone eco-route eco-flow eco-views eco-views-update eco-checks
+.PHONY: eco-synth eco-cone eco-route eco-route-check eco-flow eco-views eco-views-update eco-checks
 
 eco-synth: $(eco_synth)
 
@@ -32,38 +32,42 @@ $(function_work)/cone.json: $(flow_results)/1_2_yosys.v $(eco_synth) eco/eco_con
 eco-route: $(function_work)/patched.odb
 
 # The router takes one round a session: violations that a round leaves are routed again in a new session
-# (flow/eco_reroute.tcl). After each session that leaves none, the router's checker runs in a session of its own
-# (flow/eco_check.tcl), where every net is regular: it sees the corner-spacing faults of new wires against held
-# wiring, which the router does not, and their nets go to a new session too. At most five more sessions.
+# (flow/eco_reroute.tcl), at most two more times.
 eco_left = $(function_work)/left_nets.tcl
 eco_routed = $(function_work)/routed_nets.txt
-eco_check = FLOW_DB=$(function_work)/routing.odb FLOW_REPORTS=$(function_work) ECO_ROUTED_NETS=$(eco_routed) \
-	  ECO_LEFT_NETS=$(eco_left) openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_check.tcl \
-	  >> $(function_work)/patched.log 2>&1 || { tail -30 $(function_work)/patched.log; exit 1; }
 
-$(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json eco/eco_function.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_check.tcl
+$(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json eco/eco_function.tcl flow/eco_route.tcl flow/eco_reroute.tcl
 	rm -f $(eco_left) $(eco_routed) $(function_work)/routing.odb
 	FLOW_DB=$(FLOW_WORK)/eco.odb ECO_CONE=$(function_work)/cone.json FLOW_ECO_DB=$(function_work)/routing.odb \
 	  FLOW_ECO_SPEF=$(function_work)/patched.spef FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
 	  ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) ECO_ROUTED_NETS=$(eco_routed) \
 	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit eco/eco_function.tcl \
 	  > $(function_work)/patched.log 2>&1 || (tail -30 $(function_work)/patched.log; false)
-	checked=0; \
-	for session in 2 3 4 5 6; do \
-	  test -e $(eco_left) || { checked=1; ECO_ROUTE_TAG=after$$(($$session - 1)) $(eco_check); }; \
+	for session in 2 3; do \
 	  test -e $(eco_left) || break; \
-	  checked=0; \
 	  FLOW_DB=$(function_work)/routing.odb FLOW_ECO_DB=$(function_work)/routing.odb \
 	    FLOW_ECO_SPEF=$(function_work)/patched.spef FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
 	    ECO_SESSION_ROUNDS=1 ECO_LEFT_NETS=$(eco_left) ECO_ROUTED_NETS=$(eco_routed) ECO_ROUTE_TAG=session$$session \
 	    openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_reroute.tcl \
 	    >> $(function_work)/patched.log 2>&1 || { tail -30 $(function_work)/patched.log; exit 1; }; \
-	done; \
-	test -e $(eco_left) || test $$checked = 1 || { ECO_ROUTE_TAG=final $(eco_check); }
-	test ! -e $(eco_left) || { cat $(eco_left); echo "functional ECO: routing violations or checker markers left after six sessions"; exit 1; }
-	grep -E "FLW-09(8[2-69]|9[4-7])" $(function_work)/patched.log
+	done
+	test ! -e $(eco_left) || { cat $(eco_left); echo "functional ECO: routing violations left after three sessions"; exit 1; }
+	grep -E "FLW-09(8[2-6]|9[45])" $(function_work)/patched.log
 	mv $(function_work)/routing.odb $@
 	cat $(function_work)/eco_function.txt
+
+# The router's checker on the ECO's routed database in a session of its own, where every net is regular (it
+# does not show corner-spacing faults against held wiring in the routing session): fails if a marker names a net
+# that the ECO routed (FLW-0997 in $(function_work)/eco_check.log; their nets in left_nets_checked.tcl).
+# Routing the markers' nets again in further sessions was tried in run r20 and made more faults than it mended.
+eco-route-check:
+	FLOW_DB=$(function_work)/patched.odb FLOW_REPORTS=$(function_work) ECO_ROUTED_NETS=$(eco_routed) \
+	  ECO_LEFT_NETS=$(function_work)/left_nets_checked.tcl ECO_ROUTE_TAG=final \
+	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_check.tcl \
+	  > $(function_work)/eco_check.log 2>&1 || { tail -30 $(function_work)/eco_check.log; exit 1; }
+	grep -E "FLW-09(89|96)" $(function_work)/eco_check.log
+	test ! -e $(function_work)/left_nets_checked.tcl || { echo "ECO route check FAIL: checker markers on routed nets"; exit 1; }
+	echo "ECO route check PASS"
 
 # slew and hold stages on the patched database, then the flow's final report and GDS for the variant
 $(FLOW_WORK)/function.odb: $(function_work)/patched.odb flow/eco.tcl flow/eco_split.tcl flow/eco_session.tcl flow/eco_hold.tcl

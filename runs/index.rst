@@ -247,7 +247,8 @@ database. Area is the standard-cell and macro area that the flow reports.
        check 0 over the whole die, signoff not run); the ECO routed as in
        r19 measures 29 corner-spacing faults (M2 8, M3 21) over the whole
        GDS, which the router's checker shows only in a session of its own;
-       the ECO routed again with that checker after each session
+       routing the markers' nets again in further sessions made 59 after
+       four (stopped)
      - not timed
      - not timed
      - not timed

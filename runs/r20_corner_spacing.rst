@@ -61,26 +61,66 @@ sees the faults only outside the routing session, where the router's
 view of the held nets as special wiring is gone; the ECO route now runs
 it that way (commit 69b0ea8).
 
-The second ECO route
---------------------
+The second ECO route, stopped
+-----------------------------
 
 ``make eco-signoff`` with the ECO route of commit 69b0ea8 (started by
 the run's driver from the working tree just before that commit, whose
-flow files it holds unchanged; on the same base) routes the ECO again with the checker after each session.
-So far (build/flow/function/patched.log):
+flow files it holds unchanged; on the same base) routed the ECO again
+with the checker in a session of its own after each routing session, and
+both nets of each marker routed again in the next
+(build/flow/function/patched.log):
 
-- session 1: 99 nets routed, 0 router violations, as in the first route;
-  the checker's session: 29 markers on routed nets (the 29 faults that the
-  own check measured on the first route's GDS), 50 nets for a new session;
-- session 2: 63 nets to route (64 routed), 4 router violations left, 2
-  nets for a new session;
-- session 3: 35 nets to route (36 routed), 1 router violation left, 2
-  nets for a new session; session 4 was running when this record was
-  written, and the ECO's repair stages, GDS, views and sign-off follow.
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets to route
+     - router violations left
+     - checker markers on routed nets (session of its own)
+   * - 1
+     - 99
+     - 0
+     - 29 (the 29 faults above), 50 nets for session 2
+   * - 2
+     - 63
+     - 4
+     - not run (the router's violations went to session 3)
+   * - 3
+     - 35
+     - 1
+     - not run
+   * - 4
+     - 42
+     - 0
+     - 59 on 208 routed nets (corner spacing 16 on M2 and 38 on M3, and
+       5 spacing and end-of-line markers on M4 at one place), 93 nets for
+       session 5
+   * - 5
+     - 114
+     - stopped
+     - stopped
+
+Each further session routed the markers' nets and every net within half a
+micron of the router's violations, and held the rest as special wiring
+again, so the new wires made new corner faults against the held ones: 59
+after four sessions where the first had 29, and 208 nets routed, over the
+specification's 200. The run was stopped in session 5 (03:18). The flow
+at the commit that records this goes back to one session and the
+router's own violations, as in r19, and keeps the checker's session as
+``make eco-route-check``, which fails on a marker on a routed net.
+
+``make eco-route-check`` on the first route's database
+(function/patched.odb, its 99 routed nets): FAIL, 29 markers on routed
+nets, each shown again in its own box, and 447 markers between held nets
+only (the base's, at the tiles' edges of so wide a box).
 
 Not run in r20
 --------------
 
-signoff on the base; the own checks on the base (clock check, switch
-paths, scan, views and the rest); ``make check-hold-eco``, whose hold
-buffers are routed by flow/eco_route.tcl without the checker's sessions.
+signoff on the base and on any ECO layout but the drc windows of
+``--seed 2`` above; the own checks on the base and the ECO but the
+spacing check (clock check, switch paths, scan, views and the rest);
+``make check-hold-eco``. The ECO layout that the flow at this commit
+builds is the first route's, whose views equal r19's committed ones byte
+for byte (``make eco-views-update`` in this run).

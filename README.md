@@ -49,10 +49,13 @@ spacing check over the whole GDS (`make check-corner-spacing`): 29
 corner-to-corner faults (M2 8, M3 21), each between a net that the ECO
 routed and a net whose wiring it held, and none in the base. signoff's drc
 shows them only where its windows fall (2 with the default draw in r19, 7
-with `--seed 2` in r20). The ECO's route now runs the router's checker in
-a session of its own after each routing session and routes both nets of
-each marker again (flow/eco_check.tcl); that route had not been run to
-its end when this was written.
+with `--seed 2` in r20). The router's checker shows them only in a
+session of its own: `make eco-route-check` (flow/eco_check.tcl) runs it so
+and fails on them. In r20 the ECO was routed again with that checker
+after each session and both nets of each marker routed again in the
+next; those sessions made more faults than they mended (59 after four,
+with 208 nets routed) and were stopped, so the ECO route is r19's and the
+faults stand.
 
 The defect is fixed in release 1.2: after an ahb_hresetn that withdraws a
 pending commit, the commit is applied with the bank written before the
@@ -114,9 +117,11 @@ Open, and listed:
   (eco/marker_nets.py); the router, which ended at 0 violations, did not
   hold its new wires to the corner spacing against it, and its checker in
   the routing session did not show them either (r20). The same cause gave
-  the markers of the attempts before (r15, r17, r19). The ECO route with
-  the checker in a session of its own is not yet shown to clear them;
-  release 1.2 goes out not signed off.
+  the markers of the attempts before (r15, r17, r19). Routing both nets
+  of each marker again in further sessions, with the rest held, made new
+  faults against the held wiring (r20: 29, then 59); release 1.2 goes out
+  not signed off. `make signoff` runs the own spacing check on the ECO's
+  GDS, which fails on these faults, so it exits 1.
 - signoff's drc judges only the windows that it draws (39 of 195 on this
   die), and the flow's deck that it runs passes gaps at line ends (its
   M2.S.2 and M2.S.4-5 rules, and M3's, drop every marker that touches a
@@ -182,10 +187,11 @@ nothing to do or were not run:
   stopped unfinished, and since commit 6f713bc, which routes it through the
   shared ECO procedures, no layout has needed it.
 - The router's further sessions (flow/eco_reroute.tcl) run in the ECO's
-  route when a round leaves violations or the checker's session
-  (flow/eco_check.tcl) finds markers on the routed nets. Before r20 they
-  were run by hand once, at commit e55ba59 on r17's patched database: 183
-  nets to 0 violations, not given to signoff.
+  route only when a round leaves violations; the first round of r19 and
+  r20 ended at 0. They were run by hand at commit e55ba59 on r17's patched
+  database (183 nets to 0 violations, not given to signoff), and in r20,
+  driven by the checker's markers, four sessions that were stopped (see
+  runs/r20_corner_spacing.rst).
 - The hold ECO's delay buffers (`make check-hold-eco`, not part of make
   signoff): on r19 every hold slack was over its margin without them. The
   check plants a miss in the base's final database (tests/cases/
@@ -238,6 +244,7 @@ and M3, as listed under Open above.
 | `make check-hold-eco` | a hold miss planted in the base's final database (tests/cases/hold_miss_planted.tcl), which the hold ECO's routed delay buffers must mend |
 | `make check-switch-paths` | the clock switch's enable paths against half a period of their clock, with the pins that the functional modes hold freed, in FUNC_SYS and FUNC_LINE at both corners (`SWITCH_DB=`, `SWITCH_SPEF=`); `make check-switch-paths-negative` runs it on two bad inputs that it must fail |
 | `make check-corner-spacing` | the corner-to-corner spacing (rules M2.S.6, M3.S.6) and the gaps at line ends (M2.S.2, M2.S.4-5, M3 alike) of M2 and M3, measured over the whole GDS (`CORNER_GDS=`, default the base's final GDS); `make check-negative` runs it on a layout with five corner and two line-end gaps, which it must fail, and on the same wires spaced to the rules, which it must pass |
+| `make eco-route-check` | the router's checker on the ECO's routed database in a session of its own, where every net is regular: fails on a marker that names a net that the ECO routed |
 | `make signoff` | rebuilds from a clean checkout to GDS (with the slew and hold ECO stages), builds the views, and runs the whole sign-off and the own checks; then `make eco-signoff`, the same for the functional ECO on that database |
 
 `build/` is for generated files only. A clean checkout rebuilds everything
