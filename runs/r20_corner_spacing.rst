@@ -113,7 +113,10 @@ router's own violations, as in r19, and keeps the checker's session as
 ``make eco-route-check`` on the first route's database
 (function/patched.odb, its 99 routed nets): FAIL, 29 markers on routed
 nets, each shown again in its own box, and 447 markers between held nets
-only (the base's, at the tiles' edges of so wide a box).
+only (the base's, at the tiles' edges of so wide a box). The same
+script on the base's final database (build/flow/eco.odb), with the 94 of
+those nets that the base has (the ECO's five new output nets are not in
+it): 0 markers on them, 447 between the other nets, exit 0.
 
 Not run in r20
 --------------
