@@ -17,6 +17,8 @@ routing 10), 21:24 to 01:38 (4 h 14 min; detailed routing 2 h 13 min, with
 slew and hold stages had nothing to do (no pin over its slew limit, every
 hold slack over its margin, 0 cells swapped), so flow/eco_route.tcl, which
 changed during the run, was not called. signoff was not run on this base.
+Its routed picture is equal, byte for byte, to r18's
+(runs/pictures/r18_routed.png).
 
 ``make check-corner-spacing`` on its final GDS
 (results/asap7/pcs_tx/eco/6_final.gds)::
@@ -48,6 +50,45 @@ the M2 pairs include (55.504, 104.886), (62.960, 95.976) and (69.290,
 68.130) um. ``signoff run signoff/pcs_tx_eco.toml --only drc --seed 2``
 on that GDS (39 of the die's 195 windows) failed drc with 4 M2.S.6
 markers, among them (55.51, 104.89) and (69.29, 68.14), and 3 M3.S.6.
+
+Its report (build/checks/corner_spacing/, one pair a line, both corners in
+um and the gap)::
+
+   M2 corner (55.5040, 104.8860) (55.5070, 104.9040) 18.25 nm
+   M2 corner (55.9720, 98.6760) (55.9750, 98.6940) 18.25 nm
+   M2 corner (65.5840, 77.9580) (65.5870, 77.9760) 18.25 nm
+   M2 corner (66.8470, 85.9500) (66.8440, 85.9680) 18.25 nm
+   M2 corner (69.2900, 68.1300) (69.2870, 68.1480) 18.25 nm
+   M2 corner (69.4670, 82.7820) (69.4700, 82.8000) 18.25 nm
+   M2 corner (69.6140, 66.8160) (69.6110, 66.8340) 18.25 nm
+   M2 corner (62.9600, 95.9760) (62.9680, 95.9940) 19.70 nm
+   M3 corner (61.5780, 94.8430) (61.5960, 94.8430) 18.00 nm
+   M3 corner (66.6180, 84.9550) (66.6360, 84.9550) 18.00 nm
+   M3 corner (69.7140, 87.5330) (69.7320, 87.5330) 18.00 nm
+   M3 corner (63.1440, 87.5810) (63.1260, 87.5830) 18.11 nm
+   M3 corner (66.2040, 82.4090) (66.1860, 82.4110) 18.11 nm
+   M3 corner (66.4920, 87.1490) (66.4740, 87.1510) 18.11 nm
+   M3 corner (67.7700, 49.2770) (67.7880, 49.2790) 18.11 nm
+   M3 corner (68.3820, 80.6690) (68.4000, 80.6710) 18.11 nm
+   M3 corner (50.8860, 93.2500) (50.9040, 93.2530) 18.25 nm
+   M3 corner (51.4980, 76.3120) (51.5160, 76.3150) 18.25 nm
+   M3 corner (53.2800, 97.1020) (53.2620, 97.1050) 18.25 nm
+   M3 corner (57.5100, 94.9420) (57.5280, 94.9450) 18.25 nm
+   M3 corner (61.5960, 94.7390) (61.5780, 94.7420) 18.25 nm
+   M3 corner (62.9100, 97.5650) (62.9280, 97.5680) 18.25 nm
+   M3 corner (63.4500, 91.0540) (63.4680, 91.0570) 18.25 nm
+   M3 corner (63.9180, 103.5820) (63.9360, 103.5850) 18.25 nm
+   M3 corner (66.3480, 85.7260) (66.3300, 85.7290) 18.25 nm
+   M3 corner (66.8340, 84.8390) (66.8520, 84.8420) 18.25 nm
+   M3 corner (67.8420, 97.7680) (67.8600, 97.7710) 18.25 nm
+   M3 corner (68.4900, 49.4380) (68.5080, 49.4410) 18.25 nm
+   M3 corner (82.6920, 85.9910) (82.6740, 85.9940) 18.25 nm
+
+The ECO's layout picture (flow/picture.py, the ECO's five cells as the red
+square) is equal, byte for byte, to r19's:
+
+.. image:: pictures/r20_eco.png
+   :width: 60%
 
 The router's checker in a fresh session (``drt::check_drc`` over x = 30
 to 90 um, y = 50 to 125 um) on the ECO's routed database

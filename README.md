@@ -68,7 +68,10 @@ Release 1.1's figures come from run r14 (runs/r14_clean_rebuild.rst),
 release 1.2's from the ECO database of run r19: sign-off figures from the
 whole `signoff run`, with parasitics that it extracts, and clock and switch
 path figures from the own checks that follow it (flow extraction). The DRC
-deck ran on the windows that signoff draws. The RTL of both is frozen at
+deck ran on the windows that signoff draws. Run r20 rebuilt both from the
+flow inputs of c73a896 (the ECO route of cd30a50, whose routing is
+r19's): its ECO views and layout picture equal r19's byte for byte, and
+its own spacing check gives the 29 corner faults in the DRC row below. The RTL of both is frozen at
 280f449; release 1.2's is that RTL with eco/commit_withdraw.patch.
 
 | target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r19, 05babd6) |
@@ -87,7 +90,7 @@ deck ran on the windows that signoff draws. The RTL of both is frozen at
 | outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | unchanged |
 | routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router markers | 61.6%, 68,889 placed cells, 330,038 um of wire, 681,101 vias, **29 router markers** |
 | routing layers and M7 reservation | M1 to M7, one M7 track in three | held (floorplan check, signoff routing) | held (floorplan check) |
-| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | **2 judged DRC markers** (M3.S.6), LVS passed |
+| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | **2 judged DRC markers** (M3.S.6, default windows), LVS passed; **29 corner faults** (M2 8, M3 21) over the whole GDS by `make check-corner-spacing` (r20) |
 | SLVT share | at most 32% of cells | 19.2% | 19.73% |
 | power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | 70.15 mW, 47.9 mW of it in the register files |
 | no clk_core pulse under half a clk_sys period | 0.5 ns | 0.500 ns over 68 switches, on the RTL and on the final netlist | 0.500 ns over 68 switches, on the patched RTL and the ECO netlist; pma_selected at least 0.640 ns from every clk_core rising edge in the RTL simulation |
