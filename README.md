@@ -272,6 +272,10 @@ database (`build/flow/gpl.odb`) of the fresh-clone runs at 895574f,
 17a5dcd and 8e0fa89 was identical, byte for byte, to that of the 8-thread
 run at 4b7facb, so the thread count does not change it.
 
+From a fresh clone of 2042246 with `env -i`, only PATH and an empty HOME,
+`.ci/run` passed 11 of 11 steps in 19 min 13 s on the slower machine of
+run r20 (2.0 GHz), with nothing else running; the bad-input step caught
+the spacing check's bad layout (7 violations) among its 6.
 From a fresh clone of 030f2bb with `env -i`, only PATH and an empty HOME,
 `.ci/run` passed 11 of 11 steps in 9 min 57 s (597 s), beside a hold ECO
 check at 4 threads. At 05babd6 it passed in 603 s beside the clock-tree
