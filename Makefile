@@ -79,6 +79,8 @@ eco-signoff:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(function_db) CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(function_db) || status=1; \
 	$(MAKE) --no-print-directory check-corner-spacing CORNER_GDS=$(function_results)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory eco-route-check || status=1; \
+	$(MAKE) --no-print-directory eco-corner-negative || status=1; \
 	$(MAKE) --no-print-directory check-negative-clocks CLOCK_DB=$(function_db) CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_OUT=$(FLOW_WORK)/views_eco || status=1; \
 	$(MAKE) --no-print-directory check-views-negative VIEWS_OUT=$(FLOW_WORK)/views_eco CHECK_WORK=$(CURDIR)/build/checks/eco || status=1; \

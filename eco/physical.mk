@@ -8,7 +8,7 @@ function_results = $(FLOW_WORK)/results/asap7/pcs_tx/function
 eco_liberty = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 
-.PHONY: eco-synth eco-cone eco-route eco-route-check eco-flow eco-views eco-views-update eco-checks
+.PHONY: eco-synth eco-cone eco-route eco-route-check eco-corner-negative eco-flow eco-views eco-views-update eco-checks
 
 eco-synth: $(eco_synth)
 
@@ -56,12 +56,14 @@ $(function_work)/patched.odb: $(FLOW_WORK)/eco.odb $(function_work)/cone.json ec
 	mv $(function_work)/routing.odb $@
 	cat $(function_work)/eco_function.txt
 
-# The router's checker on the ECO's routed database in a session of its own, where every net is regular (it
-# does not show corner-spacing faults against held wiring in the routing session): fails if a marker names a net
-# that the ECO routed (FLW-0997 in $(function_work)/eco_check.log; their nets in left_nets_checked.tcl).
-# Routing the markers' nets again in further sessions was tried in run r20 and made more faults than it mended.
+# The router's checker on the ECO's final database in a session of its own, where every net is regular (in the
+# routing session it does not show corner-spacing faults against held wiring): fails if a marker names a net that
+# an ECO stage routed (FLW-0997 in $(function_work)/eco_check.log; their nets in left_nets_checked.tcl). On the
+# first route's database (ECO_CHECK_DB=$(function_work)/patched.odb) it shows the faults that the repair mends.
+ECO_CHECK_DB ?= $(function_results)/6_final.odb
+
 eco-route-check:
-	FLOW_DB=$(function_work)/patched.odb FLOW_REPORTS=$(function_work) ECO_ROUTED_NETS=$(eco_routed) \
+	FLOW_DB=$(ECO_CHECK_DB) FLOW_REPORTS=$(function_work) ECO_ROUTED_NETS=$(eco_corner_nets) \
 	  ECO_LEFT_NETS=$(function_work)/left_nets_checked.tcl ECO_ROUTE_TAG=final \
 	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_check.tcl \
 	  > $(function_work)/eco_check.log 2>&1 || { tail -30 $(function_work)/eco_check.log; exit 1; }
@@ -69,12 +71,38 @@ eco-route-check:
 	test ! -e $(function_work)/left_nets_checked.tcl || { echo "ECO route check FAIL: checker markers on routed nets"; exit 1; }
 	echo "ECO route check PASS"
 
-# slew and hold stages on the patched database, then the flow's final report and GDS for the variant
-$(FLOW_WORK)/function.odb: $(function_work)/patched.odb flow/eco.tcl flow/eco_split.tcl flow/eco_session.tcl flow/eco_hold.tcl
+# The corner repair on a bad input, which it must refuse: the first route's database (patched.odb, with the
+# markers that the repair mends in the flow) given the flow's own patches as an earlier pass's, so that each
+# marker stands where a patch was made already. It must stop with FLW-0929 and write no database.
+corner_case = $(CHECK_WORK)/corner_repair
+
+eco-corner-negative:
+	rm -rf $(corner_case)
+	mkdir -p $(corner_case)
+	cp $(eco_corner_patches) $(corner_case)/patches.txt
+	FLOW_DB=$(function_work)/patched.odb FLOW_ECO_DB=$(corner_case)/repaired.odb FLOW_REPORTS=$(corner_case) \
+	  ECO_ROUTED_NETS=$(eco_corner_nets) ECO_PATCHES=$(corner_case)/patches.txt ECO_ROUTE_TAG=negative \
+	  openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_corner.tcl > $(corner_case)/repair.log 2>&1; \
+	  status=$$?; grep -E "FLW-09(29|96)" $(corner_case)/repair.log; \
+	  if [ $$status -ne 0 ] && grep -q "FLW-0929" $(corner_case)/repair.log && [ ! -e $(corner_case)/repaired.odb ]; then \
+	    echo "corner repair negative: caught ($$(grep -c 'FLW-0928' $(corner_case)/repair.log) markers refused)"; \
+	  else echo "corner repair negative: MISSED, exit $$status, see $(corner_case)/repair.log"; exit 1; fi
+
+# Slew and hold stages on the patched database, the corner-spacing repair, then the flow's final report and GDS
+# for the variant. Every net that a stage routes is listed in corner_nets.txt for the repair
+# (flow/eco_corner.tcl): a pass checks those nets in a session of its own and lengthens the routed line ends at
+# its markers; the next pass checks again, and the stage fails unless a pass finds none, at most three passes.
+eco_corner_nets = $(function_work)/corner_nets.txt
+eco_corner_patches = $(function_work)/corner_patches.txt
+
+$(FLOW_WORK)/function.odb: $(function_work)/patched.odb flow/eco.tcl flow/eco_split.tcl flow/eco_session.tcl flow/eco_hold.tcl \
+	  flow/eco_corner.tcl
 	mkdir -p $(function_results)
+	cp $(eco_routed) $(eco_corner_nets)
+	rm -f $(eco_corner_patches) $(function_work)/corner_*.log
 	FLOW_DB=$(function_work)/patched.odb FLOW_SPEF=$(function_work)/patched.spef FLOW_CORNER=fast \
 	  FLOW_ECO_DB=$(function_work)/split.odb FLOW_ECO_SPEF=$(function_work)/split.spef FLOW_REPORTS=$(function_work) \
-	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_split.tcl \
+	  ECO_ROUTED_NETS=$(eco_corner_nets) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_split.tcl \
 	  > $(function_work)/repair.log 2>&1 || (tail -20 $(function_work)/repair.log; false)
 	FLOW_DB=$(function_work)/split.odb FLOW_SPEF=$(function_work)/split.spef FLOW_CORNER=fast \
 	  FLOW_ECO_DB=$(function_work)/fast.odb FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
@@ -88,11 +116,20 @@ $(FLOW_WORK)/function.odb: $(function_work)/patched.odb flow/eco.tcl flow/eco_sp
 	for mode in FUNC_SYS FUNC_LINE SHIFT; do \
 	  FLOW_DB=$(function_results)/6_1_fill.odb FLOW_SPEF=$(function_work)/hold.spef FLOW_MODE=$$mode \
 	    FLOW_ECO_DB=$(function_results)/6_1_fill.odb FLOW_ECO_SPEF=$(function_work)/hold.spef \
-	    FLOW_REPORTS=$(function_work) FLOW_HOME=$(FLOW_HOME) \
+	    FLOW_REPORTS=$(function_work) ECO_ROUTED_NETS=$(eco_corner_nets) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit flow/eco_hold.tcl >> $(function_work)/repair.log 2>&1 \
 	    || { tail -20 $(function_work)/repair.log; exit 1; }; \
 	done
 	grep -E "FLW-09(44|50|62|64)" $(function_work)/repair.log
+	for pass in 1 2 3; do \
+	  FLOW_DB=$(function_results)/6_1_fill.odb FLOW_ECO_DB=$(function_results)/6_1_fill.odb FLOW_REPORTS=$(function_work) \
+	    ECO_ROUTED_NETS=$(eco_corner_nets) ECO_PATCHES=$(eco_corner_patches) ECO_ROUTE_TAG=pass$$pass FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -no_init -threads $(FLOW_ROUTE_CORES) -exit flow/eco_corner.tcl \
+	    > $(function_work)/corner_$$pass.log 2>&1 || { tail -30 $(function_work)/corner_$$pass.log; exit 1; }; \
+	  grep -E "FLW-09(2[7-9]|4[56]|96)" $(function_work)/corner_$$pass.log; \
+	  if grep -q "FLW-0927" $(function_work)/corner_$$pass.log; then break; fi; \
+	done
+	grep -q "FLW-0927" $(function_work)/corner_*.log || { echo "functional ECO: corner-spacing markers left after three passes"; exit 1; }
 	cp $(flow_results)/6_1_fill.sdc $(function_results)/6_1_fill.sdc
 	cp $(flow_results)/6_final.sdc $(function_results)/6_final.sdc
 	$(flow_make) FLOW_VARIANT=function NUM_CORES=$(FLOW_ROUTE_CORES) do-6_report >> $(function_work)/repair.log 2>&1 \
