@@ -257,6 +257,19 @@ database. Area is the standard-cell and macro area that the flow reports.
      - 29 corner-spacing faults (own check), 7 judged DRC markers with
        --seed 2
      - not reported
+   * - r21
+     - the ECO's 29 corner faults mended on r20's build by a repair stage
+       after the slew and hold stages (flow/eco_corner.tcl: 29 line ends
+       lengthened 1 to 9 nm, a second pass finds none); own spacing check
+       0 over the whole GDS; the ECO's whole sign-off SIGNOFF PASS
+     - +95.5
+     - +107.7
+     - 0
+     - +2.8 (fast)
+     - incremental
+     - 0 router violations, 0 judged DRC markers (default draw and
+       --seed 2), 0 corner and line-end faults (own check)
+     - 8,914 standard cells and macros, 61.6%
 
 RTL freeze
 ----------
@@ -266,7 +279,7 @@ from. From there on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. Commit 280f449
 changed only the assertions, which synthesis ignores, after they failed
 under random initial values (f04). The RTL is frozen at 280f449, from which
-r11 to r14, r16 and r18 to r20 were built.
+r11 to r14, r16 and r18 to r21 were built.
 
 Function checks
 ---------------

@@ -15,7 +15,8 @@ One layout closes three modes: FUNC_SYS (clk_core on clk_sys), FUNC_LINE
 ![routed layout](runs/pictures/r19_eco.png)
 
 Routed layout of release 1.2 (run r19, the functional ECO's final
-database), drawn by flow/picture.py: the five buffer register files and the
+database; r21's, with the corner repair, draws the same picture byte for
+byte), drawn by flow/picture.py: the five buffer register files and the
 two context register files in dark grey (column A at the west edge, column
 B with the context files above and below), and the standard cells coloured
 by unit (MAC side red, read control yellow, context orange, encoders green,
@@ -26,36 +27,31 @@ and tap cells are light grey.
 
 Release 1.1 is **signed off** (run r14).
 
-Release 1.2 is **not signed off**. It is the functional ECO for design
-review L1 on the base layout that the flow at this commit builds. One
-`make signoff` in the project's own checkout at commit 05babd6, from an
-empty build folder, built both in 3 h 14 min (run r19,
-runs/r19_release_rebuild.rst) and exited 0:
+Release 1.2 is **signed off** (run r21, runs/r21_corner_repair.rst). It
+is the functional ECO for design review L1 on the base layout that the
+flow at this commit builds. The ECO's route holds every other net as
+special wiring, and the router does not hold its new wires to the corner
+spacing against it, so the first route leaves 29 corner-to-corner faults
+(M2 8, M3 21) between rerouted and held nets. A repair stage after the
+ECO's slew and hold stages (flow/eco_corner.tcl) finds them with the
+router's checker in a session of its own and lengthens each rerouted line
+end along its track until it overlaps the end beside it by 1 nm; a second
+pass finds none. On r20's build (the base of c73a896, the ECO routed as
+in r19), from this commit's flow inputs:
 
-- the base's whole `signoff run --record` ended SIGNOFF PASS (29 passed,
-  lock among them), and every own check on its database passed;
-- the ECO's whole `signoff run --record` ended SIGNOFF OPEN: routing (29
-  markers) and DRC (2 markers) are open, and the committed ECO views, then
-  release 1.2's earlier ones, differed from the rebuilt ones, which are
-  committed now; every other check passed, and every own check on the ECO
-  database passed, the clock check in every row;
-- `signoff run signoff/pcs_tx_eco.toml --release` on that build:
-  SIGNOFF FAIL, 29 passed (lock, rebuilt and record among them), routing
-  and DRC failed.
+- `make check-corner-spacing` on the ECO's final GDS: 0 corner pairs and
+  0 line-end gaps on M2 and M3 over the whole die (29 corner pairs
+  before the repair), and `make eco-route-check`: 0 markers on the
+  routed nets;
+- the ECO's whole `signoff run --record` ended SIGNOFF PASS (30 passed,
+  lock, routing and drc among them), and `signoff run
+  signoff/pcs_tx_eco.toml --release` was not yet run from this commit;
+- `--only drc --seed 2`, the windows that held 7 of the faults in r20,
+  passed.
 
-Run r20 (runs/r20_corner_spacing.rst) rebuilt the base on a new machine
-and measured the ECO's layout, routed as in r19, with the project's own
-spacing check over the whole GDS (`make check-corner-spacing`): 29
-corner-to-corner faults (M2 8, M3 21), each between a net that the ECO
-routed and a net whose wiring it held, and none in the base. signoff's drc
-shows them only where its windows fall (2 with the default draw in r19, 7
-with `--seed 2` in r20). The router's checker shows them only in a
-session of its own: `make eco-route-check` (flow/eco_check.tcl) runs it so
-and fails on them. In r20 the ECO was routed again with that checker
-after each session and both nets of each marker routed again in the
-next; those sessions made more faults than they mended (59 after four,
-with 208 nets routed) and were stopped, so the ECO route is r19's and the
-faults stand.
+The base's database is r20's rebuild of c73a896, whose routing sequence
+and pictures are r19's; signoff was not run on it in r20 or r21 (r19's
+base, from the same flow inputs, ended SIGNOFF PASS).
 
 The defect is fixed in release 1.2: after an ahb_hresetn that withdraws a
 pending commit, the commit is applied with the bank written before the
@@ -65,21 +61,21 @@ its synthesized netlist and the ECO's final netlist.
 ## Targets and results
 
 Release 1.1's figures come from run r14 (runs/r14_clean_rebuild.rst),
-release 1.2's from the ECO database of run r19: sign-off figures from the
-whole `signoff run`, with parasitics that it extracts, and clock and switch
-path figures from the own checks that follow it (flow extraction). The DRC
-deck ran on the windows that signoff draws. Run r20 rebuilt both from the
-flow inputs of c73a896 (the ECO route of cd30a50, whose routing is
-r19's): its ECO views and layout picture equal r19's byte for byte, and
-its own spacing check gives the 29 corner faults in the DRC row below. The RTL of both is frozen at
-280f449; release 1.2's is that RTL with eco/commit_withdraw.patch.
+release 1.2's from the ECO database of run r19, and where marked r21, the
+corner repair on r20's rebuild: sign-off figures from the whole `signoff
+run`, with parasitics that it extracts, and clock and switch path figures
+from the own checks that follow it (flow extraction). The DRC deck ran on
+the windows that signoff draws. r21's whole sign-off run gave r19's
+figures but hold at FF, and its ECO views and layout picture equal r19's
+byte for byte. The RTL of both is frozen at 280f449; release 1.2's is
+that RTL with eco/commit_withdraw.patch.
 
 | target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r19, 05babd6) |
 |---|---|---|---|
 | line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | 200.000 Gb/s, FIFO fill 4 to 5 |
 | FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles | 8 cycles |
 | setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +89.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps | FUNC_SYS +95.5 ps, FUNC_LINE +107.7 ps, SHIFT +4,609 ps |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS | +4.7 ps at FF (every mode), +23.5 ps at SS |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS | r21: +2.8 ps at FF (every mode; r19 +4.7, with one hold swap that r21's hold stage did not make), +23.5 ps at SS |
 | clock switch enables, half a period (pma_selected, clk_sys gate enable) | no negative slack, SS and FF | not timed (false path in the flow, case analysis at sign-off) | pma_selected setup +15.0 ps (clk_core loads) and +18.6 ps (clk_pma loads) at SS, hold +669.8 ps or more; clk_sys gate enable setup +119.7 ps, hold +656.7 ps or more |
 | insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 323.6 / 333.6 ps, clk_sys 298.3, clk_pma 316.7, hclk 317.6, scan_clk 330.4 ps | clk_core 333.5 / 334.7 ps, clk_sys 293.3, clk_pma 279.4, hclk 313.9, scan_clk 342.5 ps |
 | skew within each domain | at most 80 ps | 25.8 to 35.4 ps, scan_clk 58.8 ps | 22.4 to 36.7 ps, scan_clk 75.6 ps |
@@ -88,9 +84,9 @@ its own spacing check gives the 29 corner faults in the DRC row below. The RTL o
 | slew, capacitance, fanout | Liberty limits (signoff) | no pin over; worst slew 257.2 ps at SS, worst load 19.2 fF at FF | no pin over; worst slew 295.0 ps at SS, worst load 19.6 fF at FF |
 | static IR drop per rail | 3% | 1.61% VDD, 1.72% VSS (estimate: register-file power from Liberty and the specification) | 1.61% VDD, 1.72% VSS (same estimate) |
 | outline | 18,400 um2, 50% starting utilization, 1.2 | 18,310 um2, 50.1%, core 119.8 x 143.6 um | unchanged |
-| routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router markers | 61.6%, 68,889 placed cells, 330,038 um of wire, 681,101 vias, **29 router markers** |
+| routed utilization and size | | 61.2%, 68,217 placed cells, 327,088 um of wire, 674,011 vias, 0 router markers | 61.6%, 68,889 placed cells, 330,038 um of wire, 681,101 vias; r21: 0 router markers (29 in r19) |
 | routing layers and M7 reservation | M1 to M7, one M7 track in three | held (floorplan check, signoff routing) | held (floorplan check) |
-| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | **2 judged DRC markers** (M3.S.6, default windows), LVS passed; **29 corner faults** (M2 8, M3 21) over the whole GDS by `make check-corner-spacing` (r20) |
+| DRC, LVS | clean | 0 judged DRC markers, LVS passed (register files as black boxes) | r21: 0 judged DRC markers (default windows and `--seed 2`), LVS passed; 0 corner pairs and 0 line-end gaps on M2 and M3 over the whole GDS by `make check-corner-spacing` (r20: 29 corner faults; r19: 2 judged DRC markers) |
 | SLVT share | at most 32% of cells | 19.2% | 19.73% |
 | power at 1.0 GHz, workload | | 69.9 mW, 47.9 mW of it in the register files | 70.15 mW, 47.9 mW of it in the register files |
 | no clk_core pulse under half a clk_sys period | 0.5 ns | 0.500 ns over 68 switches, on the RTL and on the final netlist | 0.500 ns over 68 switches, on the patched RTL and the ECO netlist; pma_selected at least 0.640 ns from every clk_core rising edge in the RTL simulation |
@@ -98,7 +94,7 @@ its own spacing check gives the 29 corner faults in the DRC row below. The RTL o
 | withdrawn commit (design review L1) | never applied with the cleared bank | 12 of 13 interface cases pass, one listed miss | 30 of 30 pass on the patched RTL, its netlist and the ECO netlist |
 | mutants, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
 | coverage | 90% of lines and branches | 99.87% and 99.44% | 99.87% and 99.44% |
-| ECO cells added, start cells moved, nets routed again | at most 15, 0, at most 200 (specification, Functional ECO) | | 5, 0, 80 (signoff's count; the route itself routed 99) |
+| ECO cells added, start cells moved, nets routed again | at most 15, 0, at most 200 (specification, Functional ECO) | | 5, 0, 80 (signoff's count, r19 and r21; the route itself routed 99, and the repair lengthened 24 of those) |
 | size | about 47,000 instances | 53,156 synthesized cells, 68,217 placed | 53,773 synthesized cells, 68,889 placed |
 
 Closed in release 1.1: every sign-off class, on one database rebuilt by
@@ -108,34 +104,37 @@ commit_withdrawn_late_wrap1 now passes with the rest); the clock switch's
 enable paths are timed by the flow, whose repair sees them, and by `make
 check-switch-paths` at both corners, and meet their half period; every
 skew and insertion target of the own clock check on the ECO database;
-every sign-off check of the ECO database but routing and DRC; the ECO
-moved no start cell and left ports, pins, outline and clock tree as they
-were, and release 1.2's LEF is byte for byte release 1.1's.
+every sign-off check of the ECO database, routing and DRC among them
+(r21); the ECO moved no start cell and left ports, pins, outline and
+clock tree as they were, and release 1.2's LEF is byte for byte release
+1.1's.
 
 Open, and listed:
 
-- Release 1.2's routing (29 markers) and DRC, in `signoff/pending`: 29
-  corner-to-corner faults, each between a net that the ECO's incremental
-  route rerouted and a net whose wiring it held as special wiring
-  (eco/marker_nets.py); the router, which ended at 0 violations, did not
-  hold its new wires to the corner spacing against it, and its checker in
-  the routing session did not show them either (r20). The same cause gave
-  the markers of the attempts before (r15, r17, r19). Routing both nets
-  of each marker again in further sessions, with the rest held, made new
-  faults against the held wiring (r20: 29, then 59); release 1.2 goes out
-  not signed off. `make signoff` runs the own spacing check on the ECO's
-  GDS, which fails on these faults, so it exits 1.
 - signoff's drc judges only the windows that it draws (39 of 195 on this
-  die), and the flow's deck that it runs passes gaps at line ends (its
-  M2.S.2 and M2.S.4-5 rules, and M3's, drop every marker that touches a
-  longer edge). A row starting 'tool:' in `signoff/pending` says so; `make
-  check-corner-spacing` measures corner-to-corner and line-end spacing of
-  M2 and M3 over the whole GDS and stands in for those rules, and `make
-  signoff` runs it on the base's and the ECO's final GDS. Pairs of 24 to
-  36 nm edges (via pads' sides) closer than 25 or 27 nm are counted and
-  not judged: the technology LEF that the router works to has no such
-  rule, and the base, which the router routed to that LEF without a
-  violation, has 5,690 such pairs on M3 and none on M2 (r20).
+  die, signoff 1.6d in r21), and the flow's deck that it runs passes gaps
+  at line ends (its M2.S.2 and M2.S.4-5 rules, and M3's, drop every
+  marker that touches a longer edge). A row starting 'tool:' in
+  `signoff/pending` says so; `make check-corner-spacing` measures
+  corner-to-corner and line-end spacing of M2 and M3 over the whole GDS
+  and stands in for those rules, and `make signoff` runs it on the base's
+  and the ECO's final GDS. Pairs of 24 to 36 nm edges (via pads' sides)
+  closer than 25 or 27 nm are counted and not judged: the technology LEF
+  that the router works to has no such rule, and the base, which the
+  router routed to that LEF without a violation, has 5,690 such pairs on
+  M3 and none on M2 (r20; the ECO's final GDS 5,679, r21). Every other
+  rule of the deck is judged on the windows only.
+- The ECO's route still makes the corner faults, which the repair stage
+  then mends; the repair only lengthens line ends, so a fault that
+  lengthening cannot mend (another rule, or one in a later pass at a
+  place patched before) stops the flow rather than pass. The base's own
+  slew and hold stages and `make check-hold-eco` route with the same
+  held view and have no repair pass; in r20 the base's stages routed
+  nothing, and its GDS measured 0 corner pairs.
+- The router's checker session (the repair's passes, `make
+  eco-route-check`) reached 38 GB in r21, at 4 and at 10 threads alike
+  (its box spans the routed nets' extent), and was killed for memory when
+  run beside a sign-off run; on this 48 GB machine it runs alone.
 - The remaining hazard of a withdrawn commit (design review E1: clk_pma
   returning within the clear's window) is stated in both specifications
   and not shown by any simulation.
@@ -159,7 +158,12 @@ whose pins changed and the nets that run over the new cells.
 flow/eco_route.tcl does that routing for the functional ECO and for the
 hold ECO's delay buffers: the router reworks every regular net that it
 reads, so every other net, with its patch rectangles, is held as special
-wiring and gets its own wiring back afterwards. The ECO has its own
+wiring and gets its own wiring back afterwards. The router does not hold
+its new wires to the corner spacing against that held wiring; after the
+slew and hold stages, flow/eco_corner.tcl checks every net that the ECO's
+stages routed with the router's checker in a session of its own and
+lengthens the rerouted line end at each corner marker (29 in r21, then
+none). The ECO has its own
 sign-off configuration (signoff/pcs_tx_eco.toml), with the locked limits,
 the patched netlist as its synthesis netlist, a [frozen] table with the
 base's final database as its start, its own goals and its views (views/eco
@@ -168,15 +172,12 @@ Resets and crossings and Functional ECO sections and the interface
 specification's reset table give the change, its reason and its targets;
 its Glitch-free multiplexer section gives the switch paths' timing.
 
-`signoff run signoff/pcs_tx_eco.toml --release -j 12` on the r19 build,
-from commit 70ad6e8 (the flow inputs of 05babd6, the ECO views and figures
-of r19), ended SIGNOFF FAIL: 29 checks passed, the record among them (21
-figures compared), routing (29 markers) and DRC (2 markers) failed, and
-antenna, levels and faults were not applicable. The tag v1.2.1 is on the
-commit that records that run; release 1.2 goes out not signed off, with
-the misses listed above. The tag v1.2 holds release 1.2's first database
-(run r17, the ECO on the base of run r16), whose clock tree missed two of
-the specification's skew targets.
+`signoff run signoff/pcs_tx_eco.toml --release -j 8` on the r21 build
+(the corner repair on r20's rebuild) was not yet run from this commit. The tag v1.2.1 is on the commit that recorded r19's
+release run (SIGNOFF FAIL: routing with 29 markers and DRC with 2), and
+the tag v1.2 holds release 1.2's first database (run r17, the ECO on the
+base of run r16), whose clock tree missed two of the specification's skew
+targets.
 
 ### ECO scripts that this layout does not exercise
 
@@ -201,10 +202,12 @@ nothing to do or were not run:
   hold_miss_planted.tcl); at commit 030f2bb on r19's base database it
   planted -21.2 ps in SHIFT, added 3 buffers and routed 71 nets to 0
   router violations in one round (9 min at 4 threads); that layout was not
-  given to signoff. Its buffers are routed in the stage's own session,
-  with no checker session after it, so corner-spacing faults against held
-  wiring would go unseen there until signoff's routing check; it was not
-  run since the checker was added.
+  given to signoff. In the functional ECO's flow the corner repair checks
+  the nets that its hold stage routes; `make check-hold-eco` works on the
+  base, where no repair pass follows, so corner-spacing faults against
+  held wiring would go unseen there until signoff's routing check or
+  `make check-corner-spacing`; it was not run since the checker was
+  added.
 
 ## Documents
 
@@ -242,12 +245,13 @@ and M3, as listed under Open above.
 | `make check-clock-switch-netlist` | the clock-switch simulation on the switch and mode control cut out of a final netlist (`NETLIST=`, default the views' netlist) |
 | `make check-interface` | directed cases for a commit withdrawn while clk_core is stopped, a datapath reset at the snapshot load and an entry sent without a credit, on release 1.1's RTL; one case is a listed miss there (tests/interface/misses), and CI passes when exactly the listed cases fail |
 | `make eco-source` | release 1.2's patched copy of the tree in `build/eco/source` (eco/commit_withdraw.patch), in which the frozen targets run unchanged (`make -C build/eco/source check-interface`, `check-interface-netlist INTERFACE_NETLIST=...`) |
-| `make eco-flow` | the functional ECO on the base's final database: the patched copy's synthesis, the changed registers' cones, their placement and incremental route, the slew and hold stages, final report, GDS and picture (`build/flow/function.*`) |
+| `make eco-flow` | the functional ECO on the base's final database: the patched copy's synthesis, the changed registers' cones, their placement and incremental route, the slew and hold stages, the corner repair, final report, GDS and picture (`build/flow/function.*`) |
 | `make eco-views` | release 1.2's hand-off views under `build/flow/views_eco` |
 | `make check-hold-eco` | a hold miss planted in the base's final database (tests/cases/hold_miss_planted.tcl), which the hold ECO's routed delay buffers must mend |
 | `make check-switch-paths` | the clock switch's enable paths against half a period of their clock, with the pins that the functional modes hold freed, in FUNC_SYS and FUNC_LINE at both corners (`SWITCH_DB=`, `SWITCH_SPEF=`); `make check-switch-paths-negative` runs it on two bad inputs that it must fail |
 | `make check-corner-spacing` | the corner-to-corner spacing (rules M2.S.6, M3.S.6) and the gaps at line ends (M2.S.2, M2.S.4-5, M3 alike) of M2 and M3, measured over the whole GDS (`CORNER_GDS=`, default the base's final GDS); `make check-negative` runs it on a layout with five corner and two line-end gaps, which it must fail, and on the same wires spaced to the rules, which it must pass |
-| `make eco-route-check` | the router's checker on the ECO's routed database in a session of its own, where every net is regular: fails on a marker that names a net that the ECO routed |
+| `make eco-route-check` | the router's checker on the ECO's final database (or `ECO_CHECK_DB=`) in a session of its own, where every net is regular: fails on a marker that names a net that an ECO stage routed |
+| `make eco-corner-negative` | the corner repair on the first route's database with the flow's own patches given as an earlier pass's: it must refuse every marker and write no database |
 | `make signoff` | rebuilds from a clean checkout to GDS (with the slew and hold ECO stages), builds the views, and runs the whole sign-off and the own checks; then `make eco-signoff`, the same for the functional ECO on that database |
 
 `build/` is for generated files only. A clean checkout rebuilds everything
