@@ -5,19 +5,7 @@
 source flow/eco_route.tcl
 read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
-set file [open $::env(ECO_ROUTED_NETS)]
-set changed [dict create]
-foreach name [split [read $file] "\n"] {
-  if {$name eq ""} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 987 "$name, a routed net, is not in the database"
-  }
-  dict set changed $net 1
-}
-close $file
+set changed [eco_read_routed_nets $::env(ECO_ROUTED_NETS)]
 set tag check
 if {[info exists ::env(ECO_ROUTE_TAG)]} {
   set tag $::env(ECO_ROUTE_TAG)

@@ -22,19 +22,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-set file [open $::env(ECO_ROUTED_NETS)]
-set changed [dict create]
-foreach name [split [read $file] "\n"] {
-  if {$name eq ""} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 925 "$name, a routed net, is not in the database"
-  }
-  dict set changed $net 1
-}
-close $file
+set changed [eco_read_routed_nets $::env(ECO_ROUTED_NETS)]
 
 set earlier {}
 if {[file exists $::env(ECO_PATCHES)]} {
@@ -99,29 +87,7 @@ proc net_boxes {net layer} {
 }
 
 # the wiring's patches of every net, from the database's own DEF
-set net_patches [dict create]
-set def_file $::env(FLOW_REPORTS)/eco_corner_$tag.def
-write_def $def_file
-set file [open $def_file]
-set in_nets 0
-set net_name ""
-while {[gets $file line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [string match "NETS *" $line]
-    continue
-  }
-  if {[string match "END NETS*" $line]} {
-    break
-  }
-  if {[regexp {^\s*- (\S+)} $line -> name]} {
-    set net_name $name
-  }
-  if {[regexp {(?:NEW|ROUTED|FIXED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
-    dict lappend net_patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-  }
-}
-close $file
-file delete $def_file
+set net_patches [eco_read_patches $::env(FLOW_REPORTS)/eco_corner_$tag.def]
 
 # whether two boxes share area (touching edges do not count)
 proc overlaps {a b} {

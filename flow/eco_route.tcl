@@ -4,23 +4,10 @@
 # router sees every other net's wiring as fixed special wiring, so that it routes only the changed nets,
 # the nets whose wiring runs over a new or changed cell, and the nets of any violation that it leaves.
 
-proc eco_route_begin {} {
-  global eco_fill
-  set block [ord::get_db_block]
-  set eco_fill {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-      lappend eco_fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
-    }
-  }
-  remove_fillers
-
-  # The router's patches (RECT in a net's wiring) are not among the shapes that the wire walk returns, so
-  # they are read from the database's own DEF, to be held with the rest of each net's wiring.
-  global eco_patches
-  set eco_patches [dict create]
-  set def_file $::env(FLOW_REPORTS)/eco_start.def
+# The patches (RECT) in every net's wiring, read from a DEF of the database written to def_file and removed
+# again: a dict from net name to a list of {layer x1 y1 x2 y2} in database units.
+proc eco_read_patches {def_file} {
+  set patches [dict create]
   write_def $def_file
   set file [open $def_file]
   set in_nets 0
@@ -37,11 +24,50 @@ proc eco_route_begin {} {
       set net_name $name
     }
     if {[regexp {(?:NEW|ROUTED|FIXED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
-      dict lappend eco_patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     }
   }
   close $file
   file delete $def_file
+  return $patches
+}
+
+# The nets named in a file, one name a line (ECO_ROUTED_NETS, written by eco_route_end), as a dict of nets; a
+# name that the database does not have stops the session (FLW-0987).
+proc eco_read_routed_nets {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set nets [dict create]
+  foreach name [split [read $file] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 987 "$name, a routed net, is not in the database"
+    }
+    dict set nets $net 1
+  }
+  close $file
+  return $nets
+}
+
+proc eco_route_begin {} {
+  global eco_fill
+  set block [ord::get_db_block]
+  set eco_fill {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend eco_fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+
+  # The router's patches (RECT in a net's wiring) are not among the shapes that the wire walk returns, so
+  # they are read from the database's own DEF, to be held with the rest of each net's wiring.
+  global eco_patches
+  set eco_patches [eco_read_patches $::env(FLOW_REPORTS)/eco_start.def]
   utl::info FLW 988 "[dict size $eco_patches] nets with patches in their wiring"
 
   set_routing_layers -signal M2-M7 -clock M4-M7
