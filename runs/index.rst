@@ -265,7 +265,7 @@ database. Area is the standard-cell and macro area that the flow reports.
      - +95.5
      - +107.7
      - 0
-     - +2.8 (fast)
+     - +4.7 (fast)
      - incremental
      - 0 router violations, 0 judged DRC markers (default draw and
        --seed 2), 0 corner and line-end faults (own check)

@@ -19,7 +19,12 @@ procedures, which the route does not call, and the list of routed nets
 that it writes), eco/physical.mk and the Makefile (targets), so the
 databases were kept: the build folder's files got dates after the
 checkout's, in their own order, and only the stages after the ECO route
-ran again.
+ran again. That first run took the route's parasitics (function/
+patched.spef) as they were, and r20's stopped routing sessions had
+written that file after the route: see Timing. After the shared ECO
+procedures were tidied (commit 7297457, which changed
+flow/eco_route.tcl), the route and every stage after it ran again, and
+the figures below are that second run's where it says so.
 
 The places
 ----------
@@ -68,10 +73,17 @@ The 29 patches lengthen 24 nets: on M2 seven ends by 4 nm and one by 9
 nm, on M3 three by 1 nm, five by 3 nm and thirteen by 4 nm. Each pass
 took about 3 minutes. The 447 markers between held nets only are the
 base's, at the edges of the checker's tiles in so wide a box (r20). The
-slew and hold stages had nothing to do (no pin over its slew limit at
-either corner, every hold slack over its margin, 0 cells swapped; r19's
-hold stage swapped one cell in FUNC_SYS on the same routed database, see
-Timing below).
+slew and hold stages found no pin over its slew limit at either corner, and in
+this first run swapped no cell for hold (see Timing).
+
+The second run, ``make eco-flow`` at commit 7297457, 06:50 to 07:31:
+the route gave function/patched.odb equal, byte for byte, to the first
+(99 nets, 0 router violations in one round); the hold stage swapped one
+cell in FUNC_SYS (place10838, BUFx5 LVT to RVT, endpoint
+u_core/u_context/u_ram/u_bank1/wdata_in[11] at 2.8 ps), as r19's did;
+the repair's two passes gave the same 29 markers, the same patch file,
+and then none. The final database's DEF differs from the first run's in
+that one cell's master alone.
 
 Three of the places (on M2 at (55.50, 104.89) and (69.29, 68.13) um, on
 M3 at (51.50, 76.31) um), drawn from the
@@ -83,9 +95,10 @@ reaching 1 nm past the end on the track beside it:
    :width: 90%
 
 The whole layout's picture is unchanged, byte for byte, from r19's and
-r20's (runs/pictures/r20_eco.png); the ECO views that ``make eco-views``
-built from the repaired database are byte for byte the committed ones
-(views/eco).
+r20's (runs/pictures/r20_eco.png) in both runs; the ECO views that
+``make eco-views`` built from the first run's repaired database are byte
+for byte the committed ones (views/eco), and the second run's sign-off
+found them rebuilt the same (its rebuilt check).
 
 Checks
 ------
@@ -120,7 +133,7 @@ windows" (signoff 1.6d).
 Sign-off
 --------
 
-The first whole run, ``make eco-signoff`` (``signoff run
+On the first run's database: the first whole run, ``make eco-signoff`` (``signoff run
 signoff/pcs_tx_eco.toml -j 8 --record --out build/signoff/eco``), ended
 SIGNOFF FAIL with 28 checks passed: routing and drc failed only on
 "nothing fails under the pending row pcs_tx_eco:routing (and
@@ -144,32 +157,50 @@ with this record), ended SIGNOFF PASS, 31 checks passed, the record among
 them (21 of 21 items), antenna, levels and faults not applicable, 06:12
 to 06:40.
 
+On the second run's database, ``make eco-signoff`` (``signoff run
+signoff/pcs_tx_eco.toml -j 8 --record --out build/signoff/eco``),
+07:32 to 08:08, ended SIGNOFF PASS, 30 checks passed, antenna, levels,
+faults and record not applicable; its 19 figures are r19's, hold at FF
++4.674 ps among them.
+
+``signoff run signoff/pcs_tx_eco.toml --release`` on the second run's
+database is recorded with the commit after this record's.
+
 Timing
 ------
 
-The worst hold slack at FF is +2.8 ps in every mode (u_core/u_context/
-state_result[57] to the context file u_bank1's wdata_in[11]); r19's
-sign-off gave +4.7 ps. The flow's hold stage saw that endpoint at 3.2 ps,
-over its 3.0 ps register margin, and swapped no cell; r19's hold stage,
-on the same routed database, swapped one in FUNC_SYS. The path has no
-patched net. The same slew and hold stages were run again from
-function/fast.odb into a database of their own, without the repair (0
-cells swapped again), and signoff's slack check on it (a copy of
-signoff/pcs_tx_eco.toml naming that database, not committed) gave the
-same +2.782 ps: the patches do not move it.
+The first run's worst hold slack at FF was +2.8 ps in every mode
+(u_core/u_context/state_result[57] to the context file u_bank1's
+wdata_in[11]), where r19's was +4.7 ps. Its hold stage saw that endpoint
+at 3.2 ps, over the stage's 3.0 ps register margin, and swapped no cell.
+The same slew and hold stages run again from that run's function/
+fast.odb without the repair, with signoff's slack check on the result (a
+copy of signoff/pcs_tx_eco.toml naming that database, not committed),
+gave the same +2.782 ps, so the patches did not move it. The launch
+clock's arrival in the flow's report was 172.7 ps there and 172.4 ps in
+the second run, on a routed database equal byte for byte: the
+parasitics differed, since the first run read the patched.spef that r20's
+stopped sessions had written over the route's. In the second run, with
+the route's own parasitics, the hold stage saw 2.8 ps and swapped one
+cell, and sign-off's hold at FF is +4.674 ps (u_out_fifo/storage[5][144]
+to storage[4][144]'s scan input), r19's figure. Run twice on the second
+run's inputs, the slow slew stage wrote the same database and the hold
+stage made the same swap at the same slack.
 
 Own checks
 ----------
 
-``make eco-signoff`` ran the own checks on the repaired database after its
-sign-off run: the clock check (every row ok), the floorplan check, scan
+``make eco-signoff`` ran the own checks on each run's repaired database
+after its sign-off run: the clock check (every row ok), the floorplan check, scan
 shift, SLVT share (19.73%), the spacing check, the views check and its
 bad inputs, the clock switch on the ECO netlist (0.500 ns over 68
 switches) and its bad inputs, xcheck, the 30 interface cases on the
 patched RTL and on the ECO netlist with their 30 bad expectations
-caught, and the switch paths with their bad inputs, all passed;
-``make eco-route-check`` failed there only because it was killed for
-memory (above). ``make eco-corner-negative`` was run on its own.
+caught, and the switch paths with their bad inputs, all passed on the
+first run's database, where ``make eco-route-check`` failed only because
+it was killed for memory (above); on the second run's database every one of them passed, ``make
+eco-route-check`` and ``make eco-corner-negative`` (29 markers refused)
+among them, and ``make eco-signoff`` exited 0 (07:32 to 08:49). ``make eco-corner-negative`` was run on its own.
 
 Not run in r21
 --------------

@@ -29,7 +29,7 @@ pcs_tx_eco,core_area_um2,17204.1
 pcs_tx_eco,die_area_um2,18309.9
 pcs_tx_eco,excepted_endpoints,7748
 pcs_tx_eco,exceptions,33
-pcs_tx_eco,hold_slack_ns,0.002782
+pcs_tx_eco,hold_slack_ns,0.004674
 pcs_tx_eco,max_delays_ns,1
 pcs_tx_eco,period_ns,1
 pcs_tx_eco,power_mw,70.1513

@@ -36,8 +36,9 @@ spacing against it, so the first route leaves 29 corner-to-corner faults
 ECO's slew and hold stages (flow/eco_corner.tcl) finds them with the
 router's checker in a session of its own and lengthens each rerouted line
 end along its track until it overlaps the end beside it by 1 nm; a second
-pass finds none. On r20's build (the base of c73a896, the ECO routed as
-in r19), from this commit's flow inputs:
+pass finds none. On r20's base (c73a896), with the ECO routed again
+from this commit's flow inputs (its routed database equal, byte for
+byte, to r19's route as r20 rebuilt it):
 
 - `make check-corner-spacing` on the ECO's final GDS: 0 corner pairs and
   0 line-end gaps on M2 and M3 over the whole die (29 corner pairs
@@ -47,7 +48,8 @@ in r19), from this commit's flow inputs:
   lock, routing and drc among them), and `signoff run
   signoff/pcs_tx_eco.toml --release` was not yet run from this commit;
 - `--only drc --seed 2`, the windows that held 7 of the faults in r20,
-  passed.
+  passed (on r21's first repair run, whose GDS differs from the final
+  one only in one cell's threshold-voltage flavour).
 
 The base's database is r20's rebuild of c73a896, whose routing sequence
 and pictures are r19's; signoff was not run on it in r20 or r21 (r19's
@@ -66,8 +68,8 @@ corner repair on r20's rebuild: sign-off figures from the whole `signoff
 run`, with parasitics that it extracts, and clock and switch path figures
 from the own checks that follow it (flow extraction). The DRC deck ran on
 the windows that signoff draws. r21's whole sign-off run gave r19's
-figures but hold at FF, and its ECO views and layout picture equal r19's
-byte for byte. The RTL of both is frozen at 280f449; release 1.2's is
+figures, and its ECO views and layout picture equal r19's byte for
+byte. The RTL of both is frozen at 280f449; release 1.2's is
 that RTL with eco/commit_withdraw.patch.
 
 | target | specification | release 1.1 (r14, cf6cacd) | release 1.2 (r19, 05babd6) |
@@ -75,7 +77,7 @@ that RTL with eco/commit_withdraw.patch.
 | line rate in the workload run | at least 200 Gb/s | 200.000 Gb/s, FIFO fill 4 to 5 | 200.000 Gb/s, FIFO fill 4 to 5 |
 | FUNC_LINE latency, buffer read to fec_ port | at most 10 clk_pma cycles | 8 cycles | 8 cycles |
 | setup at SS, 5% OCV, 30 ps uncertainty | no negative slack in any mode | FUNC_SYS +89.8 ps, FUNC_LINE +149.9 ps, SHIFT +4,597 ps | FUNC_SYS +95.5 ps, FUNC_LINE +107.7 ps, SHIFT +4,609 ps |
-| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS | r21: +2.8 ps at FF (every mode; r19 +4.7, with one hold swap that r21's hold stage did not make), +23.5 ps at SS |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | +4.1 ps at FF (SHIFT; +5.9 ps in FUNC_SYS and FUNC_LINE), +27.8 ps at SS | +4.7 ps at FF (every mode), +23.5 ps at SS (r19 and r21) |
 | clock switch enables, half a period (pma_selected, clk_sys gate enable) | no negative slack, SS and FF | not timed (false path in the flow, case analysis at sign-off) | pma_selected setup +15.0 ps (clk_core loads) and +18.6 ps (clk_pma loads) at SS, hold +669.8 ps or more; clk_sys gate enable setup +119.7 ps, hold +656.7 ps or more |
 | insertion delay, slow corner, routed | 350 ps, clk_core 420 ps | clk_core 323.6 / 333.6 ps, clk_sys 298.3, clk_pma 316.7, hclk 317.6, scan_clk 330.4 ps | clk_core 333.5 / 334.7 ps, clk_sys 293.3, clk_pma 279.4, hclk 313.9, scan_clk 342.5 ps |
 | skew within each domain | at most 80 ps | 25.8 to 35.4 ps, scan_clk 58.8 ps | 22.4 to 36.7 ps, scan_clk 75.6 ps |
