@@ -163,8 +163,11 @@ signoff/pcs_tx_eco.toml -j 8 --record --out build/signoff/eco``),
 faults and record not applicable; its 19 figures are r19's, hold at FF
 +4.674 ps among them.
 
-``signoff run signoff/pcs_tx_eco.toml --release`` on the second run's
-database is recorded with the commit after this record's.
+``signoff run signoff/pcs_tx_eco.toml --release -j 8 --out
+build/signoff/eco_release`` on the second run's database, from commit
+5124910 (its figures and pending list committed), 08:50 to 09:17, ended
+SIGNOFF PASS: 31 checks passed, the record among them (21 of 21 items),
+antenna, levels and faults not applicable.
 
 Timing
 ------

@@ -46,7 +46,8 @@ byte, to r19's route as r20 rebuilt it):
   routed nets;
 - the ECO's whole `signoff run --record` ended SIGNOFF PASS (30 passed,
   lock, routing and drc among them), and `signoff run
-  signoff/pcs_tx_eco.toml --release` was not yet run from this commit;
+  signoff/pcs_tx_eco.toml --release` from commit 5124910 ended SIGNOFF
+  PASS (31 passed, the record among them, 21 of 21 items);
 - `--only drc --seed 2`, the windows that held 7 of the faults in r20,
   passed (on r21's first repair run, whose GDS differs from the final
   one only in one cell's threshold-voltage flavour).
@@ -175,7 +176,11 @@ specification's reset table give the change, its reason and its targets;
 its Glitch-free multiplexer section gives the switch paths' timing.
 
 `signoff run signoff/pcs_tx_eco.toml --release -j 8` on the r21 build
-(the corner repair on r20's rebuild) was not yet run from this commit. The tag v1.2.1 is on the commit that recorded r19's
+(the corner repair on r20's rebuild), from commit 5124910 (the flow
+inputs of 7297457 and r21's figures), ended SIGNOFF PASS with 31 checks
+passed, the record among them (21 of 21 items), and antenna, levels and
+faults not applicable. The tag v1.2.2 is on the commit that records that
+run. The tag v1.2.1 is on the commit that recorded r19's
 release run (SIGNOFF FAIL: routing with 29 markers and DRC with 2), and
 the tag v1.2 holds release 1.2's first database (run r17, the ECO on the
 base of run r16), whose clock tree missed two of the specification's skew
