@@ -283,6 +283,9 @@ database (`build/flow/gpl.odb`) of the fresh-clone runs at 895574f,
 17a5dcd and 8e0fa89 was identical, byte for byte, to that of the 8-thread
 run at 4b7facb, so the thread count does not change it.
 
+From a fresh clone of 0ca6ab8 with `env -i`, only PATH and an empty HOME,
+`.ci/run` passed 11 of 11 steps in 19 min 1 s on the same machine (run
+r21), with nothing else running.
 From a fresh clone of 2042246 with `env -i`, only PATH and an empty HOME,
 `.ci/run` passed 11 of 11 steps in 19 min 13 s on the slower machine of
 run r20 (2.0 GHz), with nothing else running; the bad-input step caught
