@@ -65,7 +65,8 @@ its synthesized netlist and the ECO's final netlist.
 
 Release 1.1's figures come from run r14 (runs/r14_clean_rebuild.rst),
 release 1.2's from the ECO database of run r19, and where marked r21, the
-corner repair on r20's rebuild: sign-off figures from the whole `signoff
+ECO routed and repaired from the flow inputs of 7297457 on r20's base
+(c73a896, the same base inputs as r19's): sign-off figures from the whole `signoff
 run`, with parasitics that it extracts, and clock and switch path figures
 from the own checks that follow it (flow extraction). The DRC deck ran on
 the windows that signoff draws. r21's whole sign-off run gave r19's
